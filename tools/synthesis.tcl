@@ -35,14 +35,15 @@ flow_source $platform_dir/setRC.tcl
 
 # Cells barred from the netlist
 # The layout swaps DFFHQN for SDFH after the floorplan, so every flop must
-# have a scan twin. DFFHQx4 and DFFLQx4 have none, and scan flops come only
-# from that swap. The asynchronous DFFASRHQNx1 stays allowed, because the two
-# reset synchronizers need it and scan leaves them out.
+# have a scan twin. DFFHQx4, DFFLQx4 and the asynchronous DFFASRHQNx1 have
+# none, and scan flops come only from that swap. No register of the RTL has
+# an asynchronous reset.
 set_dont_use [list \
   *x1p*_ASAP7_75t_* \
   *xp*_ASAP7_75t_* \
   DFFHQx4_ASAP7_75t_* \
   DFFLQx4_ASAP7_75t_* \
+  DFFASRHQNx1_ASAP7_75t_* \
   SDF*_ASAP7_75t_*]
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port

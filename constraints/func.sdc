@@ -117,9 +117,9 @@ set_input_delay  {*}$core_edge -min 0   $test_inputs
 
 set reset_inputs [get_ports {rst_n aresetn}]
 
-# rst_n and aresetn assert asynchronously and are released through two-stage
-# synchronizers, so they have no input delay. Each is bounded by one core
-# period from the pin, without the clock latency at its registers.
+# rst_n and aresetn are asynchronous and reach only the first stages of their
+# two-stage synchronizers, so they have no input delay. Each is bounded by one
+# core period from the pin, without the clock latency at its registers.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
-# An asynchronous assertion has no hold relation to either clock.
+# An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from $reset_inputs

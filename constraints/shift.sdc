@@ -78,5 +78,5 @@ set reset_inputs [get_ports {rst_n aresetn}]
 # Each is bounded by one core period from the pin, as in functional mode,
 # without the clock latency at its registers.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
-# An asynchronous assertion has no hold relation to either clock.
+# An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from $reset_inputs

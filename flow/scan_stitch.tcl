@@ -157,9 +157,9 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
-    # Only flops with an asynchronous reset (the reset synchronizers) have
-    # no scan twin. Any other plain flop is a failed swap.
-    if {[[$inst getMaster] findMTerm RESETN] eq "NULL" && [[$inst getMaster] findMTerm SETN] eq "NULL"} {
+    # Only the reset synchronizers' stages stay plain flops. Any other
+    # plain flop is a failed swap.
+    if {![string match {*_reset.*_stage*} [$inst getName]]} {
       error "sequential cell [$inst getName] ($master) is not a scan flop"
     }
     lappend left_out [$inst getName]
@@ -392,7 +392,7 @@ foreach lockup $lockups {
 puts "  clock gates with the test enable on scan_en: $gate_count"
 puts "  scan enables reconnected to scan_en: $enables_fixed"
 puts "  tie cells removed: $ties_removed"
-puts "  left out, with asynchronous reset: [llength $left_out]"
+puts "  left out, reset synchronizer stages: [llength $left_out]"
 foreach name $left_out {
   puts "    $name"
 }

@@ -13,14 +13,18 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Swap by drive strength and threshold voltage
-# SDFH has only QN like DFFHQN, so the swap keeps every polarity. Flops with an
-# asynchronous reset (the reset synchronizers') have no scan twin and stay.
+# SDFH has only QN like DFFHQN, so the swap keeps every polarity. The two
+# stages of each reset synchronizer stay plain flops: in test mode their
+# output is held off, and a chain must not end on a first stage.
 # The database swaps masters only between cells with the same pins, so each
 # flop is replaced by a scan flop of the same name on the same nets.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(R|L|SL)$} $name -> drive flavor]} {
+    continue
+  }
+  if {[string match {*_reset.*_stage*} [$inst getName]]} {
     continue
   }
   set scan_master [$db findMaster "SDFH${drive}_ASAP7_75t_$flavor"]

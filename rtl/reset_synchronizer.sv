@@ -1,5 +1,5 @@
 // =============================================================================
-// reset_synchronizer.sv    Reset release synchronizer with scan bypass
+// reset_synchronizer.sv    Two-stage reset synchronizer with scan hold-off
 // =============================================================================
 
 module reset_synchronizer (
@@ -12,20 +12,16 @@ module reset_synchronizer (
   logic  first_stage;
   logic  second_stage;
 
-  // Release stages
-  always_ff @(posedge clk or negedge reset_n_async) begin
-    if (!reset_n_async) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage  <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Assertion is synchronized as well as release. The registers behind this
+  // reset have synchronous resets, and a level that changed between edges
+  // would reach their inputs inside the setup window.
+  always_ff @(posedge clk) begin
+    first_stage  <= reset_n_async;
+    second_stage <= first_stage;
   end
 
   // In test mode the synchronized reset is held off, so that scan alone sets
-  // every register and the pin reaches only the two stages above. A bypass
-  // multiplexer would leave the raw pin in the fan-in of every register.
+  // every register and the pin reaches only the two stages above.
   assign reset = !second_stage && !test_mode;
 
 endmodule

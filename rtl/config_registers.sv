@@ -69,7 +69,7 @@ module config_registers #(
   localparam logic [2:0]   LOCAL_WEIGHT_RESET   = 3'd1;
   localparam logic [5:0]   NONMIN_PENALTY_RESET = 6'd8;
   localparam logic [15:0]  NONMIN_MASK_RESET    = 16'hFF00;
-  localparam logic [7:0]   E2E_LIMIT_RESET      = 8'h10;
+  localparam logic [7:0]   E2E_LIMIT_RESET      = 8'h00;
   localparam logic [7:0]   SHARED_SIZE_RESET    = 8'h20;
   localparam logic [3:0]   DEDICATED_RESET      = 4'd2;
   localparam logic [5:0]   THRESHOLD_RESET      = 6'd8;

@@ -79,11 +79,12 @@ module grant_arbiter (
   logic [15:0] head_credit_two;
   logic [15:0] head_dedicated_one;
   logic [15:0] head_dedicated_two;
+  logic [15:0] passed_over;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      eligible[i]           = head_valid[i] & credit_one[head_vc[i]];
       head_credit_two[i]    = credit_two[head_vc[i]];
+      eligible[i]           = head_valid[i] & credit_one[head_vc[i]] & ~(passed_over[i] & ~head_credit_two[i]);
       head_dedicated_one[i] = dedicated_one[head_vc[i]];
       head_dedicated_two[i] = dedicated_two[head_vc[i]];
     end
@@ -198,6 +199,70 @@ module grant_arbiter (
       pointer_mask <= '0;
     else
       pointer_mask <= pointer_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grant age order
+  // ---------------------------------------------------------------------------
+
+  // The pointer moves past every first winner, so two sources that wait on a
+  // VC with one credit at a time would meet it where other grants left it,
+  // and one of them could take every credit. While a VC has fewer than two
+  // credits, a head on it is therefore passed over if a head on the same VC
+  // waits whose source was granted less recently.
+  // granted_before[i][j] (i < j) is set when source i was granted less
+  // recently than source j. The order is read from registers only, in step
+  // with the credit flags.
+  logic [15:0][15:0] granted_before;
+  logic [15:0][15:0] waits_longer;
+  logic              order_clk;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (i < j)
+          waits_longer[i][j] = ~granted_before[i][j];
+        else if (i > j)
+          waits_longer[i][j] = granted_before[j][i];
+        else
+          waits_longer[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // waits_longer[i][j]: source j was granted less recently than source i
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      passed_over[i] = 1'b0;
+      for (int j = 0; j < 16; j++) begin
+        if (head_valid[j] && head_vc[j] == head_vc[i] && waits_longer[i][j])
+          passed_over[i] = 1'b1;
+      end
+    end
+  end
+
+  clock_gate order_gate (
+    .clk         (clk),
+    .enable      (any_eligible | reset),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  // A granted source becomes the most recent. Of two grants in one cycle the
+  // first counts as the earlier.
+  always_ff @(posedge order_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      for (int j = i + 1; j < 16; j++) begin
+        if (reset)
+          granted_before[i][j] <= 1'b0;
+        else if (grant_pop[i] && grant_pop[j])
+          granted_before[i][j] <= first[i];
+        else if (grant_pop[i])
+          granted_before[i][j] <= 1'b0;
+        else if (grant_pop[j])
+          granted_before[i][j] <= 1'b1;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -138,6 +138,11 @@ module injection_arbiter_tb;
 
   typedef enum int {CORE_RESET, CORE_SWEEP, CORE_READY} core_state_t;
 
+  localparam int CORE_RESET_EDGES = 4;
+  localparam int AXI_RESET_EDGES  = 3;
+  localparam int OPEN_LIMIT       = 'h10;
+  localparam int FREED_GRANT      = 24;
+
   core_state_t  core_state;
   bit           judging;
   bit           flushed;
@@ -150,6 +155,24 @@ module injection_arbiter_tb;
   logic [15:0]  seen_req_ready;
   bit           room_before [SOURCES];
   longint       accepted_cycle [SOURCES];
+
+  longint       last_grant_cycle [DESTINATIONS];
+  int           vc_grants [VCS];
+
+  int           fair_vc;
+  int           fair_sources [$];
+  bit           fair_started [SOURCES];
+  bit           fair_granted_since [SOURCES][SOURCES];
+  bit           fair_idle_since [SOURCES][SOURCES];
+  int           fair_checked;
+
+  int           watch_dest;
+  int           watch_limit;
+  longint       watch_from;
+  int           watch_grants;
+  bit           watch_reported;
+
+  bit           level_checks;
 
   // ===========================================================================
   // Random numbers
@@ -226,6 +249,7 @@ module injection_arbiter_tb;
   } credit_due_t;
 
   credit_due_t credit_returns [$];
+  bit          credit_manual [VCS];
   bit          auto_credit;
   int          credit_delay;
   bit          credit_hold [VCS];
@@ -280,13 +304,17 @@ module injection_arbiter_tb;
     grant_t    word1;
     feedback_t messages [2];
     bit        in_reset_window;
+    bit        transfer_window;
 
+    // The synchronized reset acts at the second clk edge after rst_n falls,
+    // and the pin registers are low from the fourth
     model.now = cycle;
     if (core_state != CORE_READY && aclk)
       aclk_edges_in_reset++;
-    if (core_state == CORE_RESET && !flushed && cycle >= reset_fall_cycle + 2)
+    if (core_state == CORE_RESET && !flushed && cycle >= reset_fall_cycle + CORE_RESET_EDGES)
       flush_after_reset();
-    in_reset_window = judging && core_state != CORE_READY && cycle >= reset_fall_cycle + 2;
+    in_reset_window = judging && core_state != CORE_READY && cycle >= reset_fall_cycle + CORE_RESET_EDGES;
+    transfer_window = judging && core_state != CORE_READY && cycle > reset_fall_cycle + CORE_RESET_EDGES;
 
     // Grants on the pins after this edge
     if (judging) begin
@@ -319,7 +347,7 @@ module injection_arbiter_tb;
       if (core_state == CORE_READY) begin
         model.request_accepted(s, request_queue[s][0].word);
         accepted_cycle[s] = cycle;
-      end else if (in_reset_window) begin
+      end else if (transfer_window) begin
         model.fail($sformatf("source %0d transferred a request during reset or sweep", s));
       end
       void'(request_queue[s].pop_front());
@@ -352,10 +380,10 @@ module injection_arbiter_tb;
         core_state  = CORE_READY;
         model.set_ready();
       end
-      if (core_state != CORE_READY && aclk_edges_in_reset >= 2 && axi_ready_in_sweep < 0 &&
-          (s_axi_awready === 1'b1 || s_axi_arready === 1'b1))
-        axi_ready_in_sweep = cycle;
     end
+    if (judging && core_state != CORE_READY && aclk_edges_in_reset >= AXI_RESET_EDGES &&
+        axi_ready_in_sweep < 0 && (s_axi_awready === 1'b1 || s_axi_arready === 1'b1))
+      axi_ready_in_sweep = cycle;
     seen_req_ready = req_ready;
 
     // A source with room in its queue and port register sees req_ready high
@@ -373,13 +401,132 @@ module injection_arbiter_tb;
   function automatic void granted(grant_t word);
     grant_count++;
     link_record(word);
-    if (auto_credit) begin
+    last_grant_cycle[word.dest] = cycle;
+    vc_grants[word.vc]++;
+    if (fair_vc >= 0 && int'(word.vc) == fair_vc)
+      fair_grant(int'(word.source));
+    if (auto_credit && !credit_manual[word.vc]) begin
       credit_due_t entry;
       entry.vc  = int'(word.vc);
       entry.due = cycle + credit_delay;
       credit_returns.push_back(entry);
     end
   endfunction
+
+  // ===========================================================================
+  // Turns on a scarce VC
+  // ===========================================================================
+
+  // Entry [s][o] records whether source o was granted, or had no request
+  // waiting, since the last grant of source s on the watched VC.
+  function automatic void fair_start(int vc, int sources [$]);
+    fair_vc      = vc;
+    fair_sources = sources;
+    fair_checked = 0;
+    for (int s = 0; s < SOURCES; s++) begin
+      fair_started[s] = 1'b0;
+      for (int o = 0; o < SOURCES; o++) begin
+        fair_granted_since[s][o] = 1'b0;
+        fair_idle_since[s][o]    = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void fair_grant(int source);
+    bit member = 1'b0;
+    foreach (fair_sources[i])
+      if (fair_sources[i] == source)
+        member = 1'b1;
+    if (!member) begin
+      model.fail($sformatf("source %0d granted on VC %0d, which carries no request of it", source, fair_vc));
+      return;
+    end
+    if (fair_started[source]) begin
+      foreach (fair_sources[i]) begin
+        int other = fair_sources[i];
+        if (other != source && !fair_granted_since[source][other] && !fair_idle_since[source][other])
+          model.fail($sformatf("source %0d granted twice in a row on VC %0d while source %0d waited on it",
+                               source, fair_vc, other));
+      end
+      fair_checked++;
+    end
+    fair_started[source] = 1'b1;
+    foreach (fair_sources[i]) begin
+      int other = fair_sources[i];
+      fair_granted_since[source][other] = 1'b0;
+      fair_idle_since[source][other]    = 1'b0;
+      fair_granted_since[other][source] = 1'b1;
+    end
+  endfunction
+
+  function automatic void fair_cycle();
+    if (fair_vc < 0)
+      return;
+    foreach (fair_sources[i])
+      if (model.pending[fair_sources[i]].size() == 0)
+        for (int s = 0; s < SOURCES; s++)
+          fair_idle_since[s][fair_sources[i]] = 1'b1;
+  endfunction
+
+  // ===========================================================================
+  // Grant after a freed end-to-end credit
+  // ===========================================================================
+
+  // A grant to the watched destination is due within FREED_GRANT cycles of
+  // the acknowledge that freed a credit, and of each grant after it, while
+  // credit is free and requests to it wait.
+  function automatic void watch_start(int dest, int limit);
+    watch_dest     = dest;
+    watch_limit    = limit;
+    watch_from     = -1;
+    watch_grants   = 0;
+    watch_reported = 1'b0;
+  endfunction
+
+  function automatic void watch_cycle();
+    int dest = watch_dest;
+    if (dest < 0)
+      return;
+    if (last_grant_cycle[dest] == cycle && watch_from >= 0)
+      watch_grants++;
+    if (!(model.e2e_used[dest] < watch_limit && model.pending_to_dest[dest] > 0)) begin
+      watch_from = -1;
+      return;
+    end
+    if (last_grant_cycle[dest] == cycle || watch_from < 0) begin
+      watch_from = cycle;
+    end else if (cycle - watch_from > FREED_GRANT && !watch_reported) begin
+      watch_reported = 1'b1;
+      model.fail($sformatf("no grant to dest %0d for %0d cycles since cycle %0d, with %0d of %0d credits in use and %0d requests waiting",
+                           dest, cycle - watch_from, watch_from, model.e2e_used[dest], watch_limit,
+                           model.pending_to_dest[dest]));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Reset levels inside the block
+  // ===========================================================================
+
+  // Each synchronized reset is a register output, so it must change only in
+  // the time step of a rising edge of its own clock.
+  realtime core_edge_time = -1.0;
+  realtime axi_edge_time  = -1.0;
+
+  always @(posedge dut.clk)
+    core_edge_time = $realtime;
+
+  always @(posedge dut.aclk)
+    axi_edge_time = $realtime;
+
+  always @(dut.reset)
+    if (model != null && level_checks && $realtime > 0.0 && $realtime != core_edge_time)
+      model.fail($sformatf("core reset level changed to %b at %0.3f ns, not at a clk edge (last edge %0.3f ns)",
+                           dut.reset, $realtime, core_edge_time));
+
+  always @(dut.axi_reset)
+    if (model != null && level_checks && $realtime > 0.0 && $realtime != axi_edge_time)
+      model.fail($sformatf("AXI reset level changed to %b at %0.3f ns, not at an aclk edge (last edge %0.3f ns)",
+                           dut.axi_reset, $realtime, axi_edge_time));
 
   // ===========================================================================
   // Drivers
@@ -631,10 +778,10 @@ module injection_arbiter_tb;
     b_handshake  = seen_bvalid === 1'b1 && s_axi_bready;
     r_handshake  = seen_rvalid === 1'b1 && s_axi_rready;
 
-    // Outputs low from the first edge of the AXI reset
+    // Outputs low from the third aclk edge of the AXI reset
     if (!aresetn) begin
       axi_reset_steps++;
-      if (axi_reset_steps >= 1 &&
+      if (axi_reset_steps >= AXI_RESET_EDGES &&
           {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
         model.fail("an AXI ready or valid output is high while aresetn is low");
       s_axi_awvalid = 1'b0;
@@ -691,9 +838,9 @@ module injection_arbiter_tb;
       end
     end
 
-    // An access answered by the first clk edge after rst_n falls keeps its answer
+    // An access answered by the clk edge at which the core reset acts keeps its answer
     if ((s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) &&
-        (core_state == CORE_READY || cycle <= reset_fall_cycle + 1))
+        (core_state == CORE_READY || cycle <= reset_fall_cycle + 2))
       axi_response_before_reset = 1'b1;
 
     // Response checks after this edge
@@ -751,6 +898,8 @@ module injection_arbiter_tb;
     if (aclk)
       axi_step();
     generate_traffic();
+    fair_cycle();
+    watch_cycle();
     -> cycle_done;
   end
 
@@ -1652,6 +1801,7 @@ module injection_arbiter_tb;
     wait_cycles(3);
 
     // Requests of eight sources wait through reset and sweep
+    grants_before = model.grants;
     for (int s = 0; s < 8; s++)
       send_request(s, random_request(s == 0 ? x : 11 + 37 * s, 1'(s % 2)));
     send_returns(5, 5);
@@ -1672,6 +1822,10 @@ module injection_arbiter_tb;
                              s, accepted_cycle[s], ready_cycle + 1));
     if (!axi_done)
       model.fail("write accepted before the core reset got no response");
+    wait_cycles(20);
+    if (model.grants != grants_before)
+      model.fail("a request was granted after the core reset with E2E_LIMIT at zero");
+    write_register(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
     wait_requests(100, "first packets after the sweep");
 
     // Reset values, and inputs during reset and sweep ignored
@@ -2194,6 +2348,606 @@ module injection_arbiter_tb;
   endtask
 
   // ===========================================================================
+  // Run: ordered packets of two and three sources to one destination
+  // ===========================================================================
+
+  task automatic expect_waiting(int source, int count, string what);
+    if (model.pending[source].size() != count || request_queue[source].size() != 0)
+      model.fail($sformatf("%s: source %0d has %0d requests accepted and waiting, expected %0d",
+                           what, source, model.pending[source].size(), count));
+  endtask
+
+  task automatic expect_counts(int dest, int count, string what);
+    if (model.ordered_count[dest] != count || model.e2e_used[dest] != count)
+      model.fail($sformatf("%s: dest %0d has ordered count %0d and %0d credits in use, expected %0d",
+                           what, dest, model.ordered_count[dest], model.e2e_used[dest], count));
+  endtask
+
+  // Sources in order, each gap cycles after the one before, then one more
+  // ordered packet that must wait at the limit and take the pin after an
+  // acknowledge of one
+  task automatic ordered_group(int sources [$], int late, int dest, int gap, string what);
+    longint start = cycle + 3;
+    int     count = sources.size();
+    int     pinned;
+    foreach (sources[i])
+      send_request(sources[i], random_request(dest, 1'b1), start + gap * i);
+    foreach (sources[i])
+      wait_source(sources[i], 80, what);
+    pinned = model.pin[dest];
+    foreach (sources[i])
+      if (model.last_path[sources[i]] != pinned)
+        model.fail($sformatf("%s: ordered packet of source %0d to dest %0d took path %0d, source %0d took path %0d",
+                             what, sources[i], dest, model.last_path[sources[i]], sources[0],
+                             model.last_path[sources[0]]));
+    expect_counts(dest, count, what);
+
+    send_request(late, random_request(dest, 1'b1), cycle + 2);
+    wait_cycles(40);
+    expect_waiting(late, 1, $sformatf("%s, limit %0d in use", what, count));
+    send_ack(dest, pinned, 1'b1, 1);
+    wait_source(late, 60, what);
+    if (model.last_path[late] != pinned)
+      model.fail($sformatf("%s: ordered packet after an acknowledge of one took path %0d, pin %0d",
+                           what, model.last_path[late], pinned));
+    send_ack(dest, pinned, 1'b1, count);
+    wait_cycles(30);
+    expect_counts(dest, 0, what);
+  endtask
+
+  task automatic test_two_source_gaps();
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b0;
+
+    // Remote loads and penalty out of the score, so that every path ties
+    // until a grant adds 7 to its own path. A packet that read a stale count
+    // of zero would pick another path with a chance of 15 in 16 or more.
+    write_settled(WEIGHTS_ADDRESS, 32'h0000_0700);
+    write_settled(E2E_LIMIT_ADDRESS, 32'h2);
+
+    // Two sources at gaps of 0 to 6 cycles
+    for (int gap = 0; gap <= 6; gap++)
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        int first  = (3 * gap + 7 * repeat_index) % SOURCES;
+        int second = (first + 5 + gap) % SOURCES;
+        int late   = (first + 2) % SOURCES;
+        int dest   = 4 * random_range(0, 127) + (gap + repeat_index) % 4;
+        int pair [$];
+        pair.push_back(first);
+        pair.push_back(second);
+        ordered_group(pair, late, dest, gap, $sformatf("gap %0d, sources %0d and %0d", gap, first, second));
+      end
+
+    // Three sources on consecutive cycles
+    write_settled(E2E_LIMIT_ADDRESS, 32'h3);
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      int trio [$];
+      int dest = 4 * random_range(0, 127) + repeat_index;
+      for (int k = 0; k < 3; k++)
+        trio.push_back(4 * repeat_index + k);
+      ordered_group(trio, 4 * repeat_index + 3, dest, 1, $sformatf("three sources from %0d", trio[0]));
+    end
+
+    write_settled(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
+    minimum_grants = 58;
+    drain(1000, "two sources");
+  endtask
+
+  // ===========================================================================
+  // Run: every source to one destination at its end-to-end limit
+  // ===========================================================================
+
+  task automatic wait_in_use(int dest, int count, int timeout, string what);
+    int waited = 0;
+    while (model.e2e_used[dest] != count && waited < timeout) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (model.e2e_used[dest] != count)
+      model.fail($sformatf("%s: %0d credits of dest %0d in use after %0d cycles, expected %0d", what,
+                           model.e2e_used[dest], dest, timeout, count));
+  endtask
+
+  task automatic test_incast();
+    int        dest = 4 * random_range(0, 127) + 1;
+    int        limit = 8;
+    bit [31:0] retries_first;
+    bit [31:0] retries_second;
+    longint    start;
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b0;
+    write_settled(E2E_LIMIT_ADDRESS, 32'(limit));
+
+    // Every source backlogged, the limit reached, the rest retrying
+    for (int s = 0; s < SOURCES; s++)
+      for (int k = 0; k < 4; k++)
+        send_request(s, random_request(dest, 1'b1), cycle + 3);
+    wait_in_use(dest, limit, 200, "incast fill");
+    wait_cycles(40);
+    expect_counts(dest, limit, "incast fill");
+    read_register(E2E_RETRIES_ADDRESS, retries_first);
+    wait_cycles(50);
+    read_register(E2E_RETRIES_ADDRESS, retries_second);
+    if (retries_second <= retries_first)
+      model.fail($sformatf("incast: E2E_RETRIES went from %0d to %0d with 56 requests at the limit",
+                           retries_first, retries_second));
+    watch_start(dest, limit);
+
+    // One merged acknowledge of the whole limit
+    send_ack(dest, model.pin[dest], 1'b1, limit);
+    wait_cycles(5);
+    wait_in_use(dest, limit, 300, "incast after a merged acknowledge");
+    wait_cycles(40);
+
+    // Acknowledges of one, first far apart, then three cycles apart
+    start = cycle + 2;
+    for (int k = 0; k < 8; k++)
+      send_ack(dest, model.pin[dest], 1'b1, 1, k < 4 ? start + 40 * k : start + 160 + 3 * (k - 4));
+    while (ack_queue.size() > 0)
+      @(cycle_done);
+    wait_in_use(dest, limit, 300, "incast after acknowledges of one");
+    wait_cycles(40);
+
+    // Acknowledges of one on consecutive cycles, which merge in the block
+    start = cycle + 2;
+    for (int k = 0; k < 4; k++)
+      send_ack(dest, model.pin[dest], 1'b1, 1, start + k);
+    while (ack_queue.size() > 0)
+      @(cycle_done);
+    wait_in_use(dest, limit, 300, "incast after consecutive acknowledges");
+    wait_cycles(40);
+    if (watch_grants < 20)
+      model.fail($sformatf("incast: %0d grants followed a freed credit, expected 20", watch_grants));
+    watch_dest = -1;
+
+    write_settled(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
+    minimum_grants = 64;
+    drain(3000, "incast");
+  endtask
+
+  // ===========================================================================
+  // Run: sources in turns on a VC with one credit
+  // ===========================================================================
+
+  task automatic fairness_case(int sources [$], int credits, string what);
+    int scarce_vc = 7;
+    int dests [$];
+    int waited = 0;
+    for (int i = 0; i < 64; i++)
+      dests.push_back(random_range(0, DESTINATIONS - 1));
+    fair_start(scarce_vc, sources);
+    vc_grants[1] = 0;
+    generator_on = 1'b1;
+    while (fair_checked < credits && waited < 40 * credits) begin
+      foreach (sources[i])
+        while (request_queue[sources[i]].size() < 2) begin
+          request_t word = random_request(dests[random_range(0, 63)], 1'b0);
+          word.traffic_class = 3'd3;
+          send_request(sources[i], word);
+        end
+      if (waited % 16 == 0 && model.credits_in_use(scarce_vc) > 0)
+        send_returns(scarce_vc);
+      @(cycle_done);
+      waited++;
+    end
+    if (fair_checked < credits)
+      model.fail($sformatf("%s: %0d turns on VC %0d checked in %0d cycles, expected %0d", what,
+                           fair_checked, scarce_vc, waited, credits));
+    if (vc_grants[1] < waited / 4)
+      model.fail($sformatf("%s: source 0 granted %0d times on VC 1 in %0d cycles", what, vc_grants[1],
+                           waited));
+    generator_on = 1'b0;
+
+    // Remaining requests drain with every credit returned
+    while (!requests_idle() || model.credits_in_use(scarce_vc) > 0) begin
+      if (model.credits_in_use(scarce_vc) > 0)
+        send_returns(scarce_vc);
+      wait_cycles(16);
+    end
+    fair_vc = -1;
+    wait_cycles(40);
+  endtask
+
+  task automatic test_vc_fairness();
+    int two [$];
+    int three [$];
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b1;
+    ack_delay    = 8;
+    ack_percent  = 100;
+
+    // Class 0 on VC 1 with a full dedicated pool, class 3 on VC 7 with one
+    // dedicated credit and no shared credit
+    write_settled(NONMIN_MASK_ADDRESS, 32'h0);
+    write_settled(VC_MAP_ADDRESS,     32'h0302_0101);
+    write_settled(VC_MAP_ADDRESS + 4, 32'h0707_0504);
+    write_settled(VC_CREDIT_ADDRESS + 4 * 1, 32'h000F);
+    write_settled(VC_CREDIT_ADDRESS + 4 * 7, 32'h0001);
+    credit_manual[7] = 1'b1;
+
+    // Source 0 granted on VC 1 in every cycle that it can be
+    fill_dest_pool(64);
+    generator_sources.delete();
+    generator_sources.push_back(0);
+    generator_percent = 100;
+    ordered_percent   = 0;
+    class_limit       = 1;
+    feedback_percent  = 0;
+
+    two.push_back(5);
+    two.push_back(6);
+    fairness_case(two, 34, "two sources");
+    three.push_back(5);
+    three.push_back(6);
+    three.push_back(9);
+    fairness_case(three, 36, "three sources");
+
+    credit_manual[7] = 1'b0;
+    minimum_grants = 500;
+    drain(1000, "vc fairness");
+  endtask
+
+  // ===========================================================================
+  // Run: acknowledges of packets granted before a core reset
+  // ===========================================================================
+
+  task automatic read_ack_discards(int expected, string what);
+    bit [31:0] value;
+    read_register(ACK_DISCARDS_ADDRESS, value);
+    if (value != 32'(expected))
+      model.fail($sformatf("%s: ACK_DISCARDS reads %0d, expected %0d", what, value, expected));
+  endtask
+
+  task automatic test_late_ack();
+    int        dests [3] = '{37, 294, 451};
+    int        paths [3];
+    int        counts [3];
+    int        late_total = 0;
+    int        grants_before;
+    bit [31:0] value;
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b1;
+    ack_delay    = 8;
+    ack_percent  = 100;
+    write_settled(WEIGHTS_ADDRESS, 32'h0000_0700);
+
+    // Ordered packets held unacknowledged at three destinations, other traffic going on
+    foreach (dests[i]) begin
+      ack_hold_dest[dests[i]] = 1'b1;
+      for (int k = 0; k < 2 + i; k++)
+        send_request(1 + i, random_request(dests[i], 1'b1), cycle + 3);
+    end
+    dest_pool.delete();
+    for (int i = 0; i < 24; i++)
+      dest_pool.push_back(100 + 3 * i);
+    generator_sources.delete();
+    for (int s = 8; s < 14; s++)
+      generator_sources.push_back(s);
+    generator_percent = 60;
+    ordered_percent   = 40;
+    class_limit       = 8;
+    feedback_percent  = 0;
+    generator_on      = 1'b1;
+    wait_cycles(80);
+    foreach (dests[i]) begin
+      paths[i]  = model.pin[dests[i]];
+      counts[i] = model.ordered_count[dests[i]];
+      expect_counts(dests[i], 2 + i, "before the reset");
+    end
+
+    // Core reset in traffic, with the link layer
+    generator_on = 1'b0;
+    auto_ack     = 1'b0;
+    auto_credit  = 1'b0;
+    core_reset_assert();
+    for (int s = 0; s < SOURCES; s++)
+      request_queue[s].delete();
+    feedback_queue.delete();
+    ack_queue.delete();
+    credit_queue.delete();
+    wait_cycles(8);
+    core_reset_release();
+    wait_ready("late acknowledges");
+    foreach (dests[i])
+      ack_hold_dest[dests[i]] = 1'b0;
+    auto_credit = 1'b1;
+
+    // Limit at zero: requests are accepted and wait
+    read_register(E2E_LIMIT_ADDRESS, value);
+    if (value != 0)
+      model.fail($sformatf("E2E_LIMIT reads %0d after the core reset, not 0", value));
+    grants_before = model.grants;
+    foreach (dests[i])
+      send_request(1 + i, random_request(dests[i], 1'b1), cycle + 2);
+    for (int s = 4; s < 8; s++)
+      send_request(s, random_request(100 + 3 * s, 1'(s % 2)), cycle + 2);
+    wait_cycles(60);
+    for (int s = 1; s < 8; s++)
+      expect_waiting(s, 1, "limit of zero");
+
+    // Late acknowledges find counts of zero, and each is discarded once
+    foreach (dests[i]) begin
+      send_ack(dests[i], paths[i], 1'b1, counts[i], cycle + 2 + 6 * i);
+      late_total++;
+    end
+    send_ack(dests[0], paths[0], 1'b1, 1, cycle + 30);
+    send_ack(dests[1], (paths[1] + 1) % PATHS, 1'b0, 2, cycle + 36);
+    late_total += 2;
+    wait_cycles(80);
+    read_ack_discards(late_total, "late acknowledges");
+    if (model.grants != grants_before)
+      model.fail($sformatf("%0d grants with E2E_LIMIT at zero", model.grants - grants_before));
+    for (int s = 1; s < 8; s++)
+      expect_waiting(s, 1, "limit of zero after late acknowledges");
+
+    // Limit of two: pins and counts start from zero
+    write_register(E2E_LIMIT_ADDRESS, 32'h2);
+    for (int s = 1; s < 8; s++)
+      wait_source(s, 60, "limit written");
+    foreach (dests[i]) begin
+      int first_path = model.last_path[1 + i];
+      send_request(9 + i, random_request(dests[i], 1'b1), cycle + 2);
+      wait_source(9 + i, 60, "second ordered packet");
+      if (model.last_path[9 + i] != first_path)
+        model.fail($sformatf("second ordered packet to dest %0d after the reset took path %0d, the first took %0d",
+                             dests[i], model.last_path[9 + i], first_path));
+      expect_counts(dests[i], 2, "two ordered packets after the reset");
+    end
+    send_request(12, random_request(dests[0], 1'b1), cycle + 2);
+    wait_cycles(40);
+    expect_waiting(12, 1, "third ordered packet at a limit of two");
+    send_ack(dests[0], model.pin[dests[0]], 1'b1, 1);
+    wait_source(12, 60, "third ordered packet");
+    if (model.last_path[12] != model.last_path[1])
+      model.fail($sformatf("third ordered packet to dest %0d took path %0d, pin %0d", dests[0],
+                           model.last_path[12], model.last_path[1]));
+    foreach (dests[i])
+      send_ack(dests[i], model.pin[dests[i]], 1'b1, 2);
+    wait_cycles(40);
+    read_ack_discards(late_total, "acknowledges after the reset");
+
+    write_settled(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
+    minimum_grants = 40;
+    drain(1000, "late acknowledges");
+  endtask
+
+  // ===========================================================================
+  // Run: pool sizes written with credits in use
+  // ===========================================================================
+
+  task automatic scarce_requests(int count);
+    for (int k = 0; k < count; k++) begin
+      request_t word = random_request(random_range(0, DESTINATIONS - 1), 1'b0);
+      word.traffic_class = 3'd1;
+      send_request(2 + k % 2, word, cycle + 2);
+    end
+  endtask
+
+  task automatic expect_in_use(int vc, int count, string what);
+    if (model.credits_in_use(vc) != count)
+      model.fail($sformatf("%s: %0d credits in use on VC %0d, expected %0d", what,
+                           model.credits_in_use(vc), vc, count));
+  endtask
+
+  // The pool is set to 8 with 6 in use, raised to 10 and cut to 4 while
+  // requests wait, through the register at address with the field at shift
+  task automatic resize_case(bit [11:0] address, bit [31:0] base, int shift, string what);
+    int        vc = 3;
+    bit [31:0] value;
+    write_settled(address, base | (32'd8 << shift));
+    scarce_requests(6);
+    wait_cycles(60);
+    expect_in_use(vc, 6, $sformatf("%s of 8", what));
+
+    // Raised to 10 during traffic, 4 more grants
+    write_register(address, base | (32'd10 << shift));
+    scarce_requests(8);
+    wait_cycles(80);
+    expect_in_use(vc, 10, $sformatf("%s raised to 10", what));
+    check_credit_registers($sformatf("%s raised to 10", what), vc, vc);
+    read_register(address == SHARED_SIZE_ADDRESS ? SHARED_USED_ADDRESS : VC_USED_ADDRESS + 12'(4 * vc), value);
+    if ((address == SHARED_SIZE_ADDRESS ? value : value[3:0] + value[13:8]) != 10)
+      model.fail($sformatf("%s raised to 10: credits in use read %08h", what, value));
+
+    // Cut to 4, no grant until fewer than 4 are in use
+    write_settled(address, base | (32'd4 << shift));
+    for (int returned = 1; returned <= 7; returned++) begin
+      send_returns(vc);
+      wait_cycles(30);
+      expect_in_use(vc, returned < 7 ? 10 - returned : 4, $sformatf("%s cut to 4, %0d returned", what, returned));
+    end
+    check_credit_registers($sformatf("%s cut to 4", what), vc, vc);
+    while (!source_idle(2) || !source_idle(3) || model.credits_in_use(vc) > 0) begin
+      if (model.credits_in_use(vc) > 0)
+        send_returns(vc);
+      wait_cycles(20);
+    end
+    wait_cycles(20);
+  endtask
+
+  // Dedicated pool cut below its credits in use while the VC holds shared
+  // credits. Returns give back shared credits first, so the dedicated
+  // credits stay above the new size and only the threshold admits grants.
+  task automatic mixed_resize_case();
+    int    vc = 3;
+    string what = "dedicated pool cut with shared credits held";
+    write_settled(VC_CREDIT_ADDRESS + 4 * vc, 32'h0802);
+    scarce_requests(6);
+    wait_cycles(60);
+    expect_in_use(vc, 6, what);
+    check_credit_registers(what, vc, vc);
+
+    write_settled(VC_CREDIT_ADDRESS + 4 * vc, 32'h0601);
+    scarce_requests(8);
+    wait_cycles(80);
+    expect_in_use(vc, 8, $sformatf("%s, dedicated 1 and threshold 6", what));
+    check_credit_registers(what, vc, vc);
+    for (int returned = 1; returned <= 3; returned++) begin
+      send_returns(vc);
+      wait_cycles(30);
+      expect_in_use(vc, 8, $sformatf("%s, %0d returned", what, returned));
+    end
+    check_credit_registers(what, vc, vc);
+    while (!source_idle(2) || !source_idle(3) || model.credits_in_use(vc) > 0) begin
+      if (model.credits_in_use(vc) > 0)
+        send_returns(vc);
+      wait_cycles(20);
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic test_pool_resize();
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b1;
+    ack_delay    = 8;
+    ack_percent  = 100;
+
+    // Class 0 on VC 0 with a full dedicated pool and no shared credit, so
+    // that only class 1 on VC 3 draws on the shared pool
+    write_settled(NONMIN_MASK_ADDRESS, 32'h0);
+    write_settled(VC_MAP_ADDRESS, 32'h0303_0000);
+    write_settled(VC_CREDIT_ADDRESS, 32'h000F);
+    credit_manual[3] = 1'b1;
+    fill_dest_pool(64);
+    generator_sources.delete();
+    generator_sources.push_back(0);
+    generator_percent = 50;
+    ordered_percent   = 0;
+    class_limit       = 1;
+    feedback_percent  = 0;
+    generator_on      = 1'b1;
+
+    write_settled(SHARED_SIZE_ADDRESS, 32'h20);
+    resize_case(VC_CREDIT_ADDRESS + 4 * 3, 32'h0, 0, "dedicated pool");
+    write_settled(VC_CREDIT_ADDRESS + 4 * 3, 32'h3F00);
+    resize_case(SHARED_SIZE_ADDRESS, 32'h0, 0, "shared pool");
+    write_settled(SHARED_SIZE_ADDRESS, 32'h20);
+    resize_case(VC_CREDIT_ADDRESS + 4 * 3, 32'h0, 8, "threshold");
+    mixed_resize_case();
+
+    generator_on = 1'b0;
+    credit_manual[3] = 1'b0;
+    minimum_grants = 200;
+    drain(1000, "pool resize");
+  endtask
+
+  // ===========================================================================
+  // Run: reset pins falling between clock edges
+  // ===========================================================================
+
+  // Drives a reset pin low early ns before the next aclk rising edge, which
+  // lies on a clk rising edge, and within the same clk cycle
+  task automatic fall_before_aclk_edge(bit core, real early);
+    @(cycle_done);
+    while (aclk)
+      @(cycle_done);
+    #(period_ns / 2.0 - early);
+    if (core)
+      core_reset_assert();
+    else
+      axi_reset_assert();
+  endtask
+
+  task automatic start_limit_write(bit [31:0] data, int data_delay, bit hold_response);
+    axi_op_t op = axi_plain(1'b1, E2E_LIMIT_ADDRESS, data, 4'hF);
+    op.data_delay    = data_delay;
+    op.hold_response = hold_response;
+    while (axi_busy || axi_start)
+      @(cycle_done);
+    axi_op    = op;
+    axi_done  = 1'b0;
+    axi_start = 1'b1;
+  endtask
+
+  task automatic test_reset_edges();
+    real       offsets [3] = '{0.3, 0.05, 0.55};
+    bit [31:0] value;
+    auto_credit  = 1'b1;
+    credit_delay = 3;
+    auto_ack     = 1'b1;
+    ack_delay    = 10;
+    ack_percent  = 100;
+    fill_dest_pool(40);
+    choose_sources(8);
+    generator_percent = 70;
+    ordered_percent   = 40;
+    class_limit       = 8;
+    feedback_percent  = 20;
+    generator_on      = 1'b1;
+    wait_cycles(60);
+
+    // AXI reset with a write of E2E_LIMIT at each stage
+    for (int trial = 0; trial < 9; trial++) begin
+      bit [31:0] old_value = {24'h0, model.current().e2e_limit};
+      bit [31:0] new_value = 32'(8'h5A ^ (8'h11 * trial));
+      string     what = $sformatf("AXI reset, trial %0d", trial);
+      int        grants_before;
+      start_limit_write(new_value, trial % 3 == 1 ? 2 + trial / 3 : 0, trial % 3 == 2);
+      if (trial % 3 == 2)
+        while (!axi_write_begun)
+          @(cycle_done);
+      wait_cycles(trial / 3);
+      grants_before = grant_count;
+      fall_before_aclk_edge(1'b0, offsets[trial % 3]);
+      model.write_uncertain(E2E_LIMIT_ADDRESS, new_value);
+      wait_cycles(12);
+      if (grant_count == grants_before)
+        model.fail($sformatf("%s: no grant while aresetn was low", what));
+      axi_reset_release();
+      wait_cycles(2);
+      axi_run(axi_plain(1'b0, E2E_LIMIT_ADDRESS, 32'h0, 4'h0));
+      value = axi_rdata_result;
+      if (value != old_value && value != new_value)
+        model.fail($sformatf("%s: E2E_LIMIT reads %02h after a write of %02h over %02h was cut",
+                             what, value, new_value, old_value));
+      model.resolve_register(E2E_LIMIT_ADDRESS, value);
+      write_settled(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
+    end
+
+    // Core reset with a write of E2E_LIMIT in flight
+    for (int trial = 0; trial < 6; trial++) begin
+      string what = $sformatf("core reset, trial %0d", trial);
+      bit    cut;
+      start_limit_write(32'(8'hA5 ^ trial), 0, 1'b0);
+      if (trial % 2 == 0)
+        while (!axi_write_begun)
+          @(cycle_done);
+      fall_before_aclk_edge(1'b1, offsets[trial % 3]);
+      generator_on = 1'b0;
+      auto_ack     = 1'b0;
+      auto_credit  = 1'b0;
+      for (int s = 0; s < SOURCES; s++)
+        request_queue[s].delete();
+      feedback_queue.delete();
+      ack_queue.delete();
+      credit_queue.delete();
+      wait_cycles(6);
+      core_reset_release();
+      wait_ready(what);
+      while (axi_busy || axi_start)
+        @(cycle_done);
+      cut = axi_core_reset_hit;
+      read_register(E2E_LIMIT_ADDRESS, value);
+      if (cut && value != 0)
+        model.fail($sformatf("%s: E2E_LIMIT reads %02h after the core reset cut its write, not 0", what, value));
+      write_settled(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
+      auto_ack     = 1'b1;
+      auto_credit  = 1'b1;
+      generator_on = 1'b1;
+      wait_cycles(60);
+    end
+
+    generator_on = 1'b0;
+    minimum_grants = 150;
+    drain(1000, "reset edges");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -2253,8 +3007,16 @@ module injection_arbiter_tb;
     credit_delay  = 2;
     for (int d = 0; d < DESTINATIONS; d++)
       ack_hold_dest[d] = 1'b0;
-    for (int v = 0; v < VCS; v++)
-      credit_hold[v] = 1'b0;
+    for (int v = 0; v < VCS; v++) begin
+      credit_hold[v]   = 1'b0;
+      credit_manual[v] = 1'b0;
+      vc_grants[v]     = 0;
+    end
+    for (int d = 0; d < DESTINATIONS; d++)
+      last_grant_cycle[d] = -1;
+    fair_vc       = -1;
+    watch_dest    = -1;
+    level_checks  = 1'b1;
     generator_on      = 1'b0;
     generator_percent = 100;
     ordered_percent   = 0;
@@ -2317,6 +3079,10 @@ module injection_arbiter_tb;
     core_reset_release();
     wait_ready("first reset");
 
+    // E2E_LIMIT resets to zero, and the register run reads the reset value first
+    if (test_name != "registers")
+      write_settled(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
+
     case (test_name)
       "workload":          test_workload();
       "latency":           test_latency();
@@ -2327,6 +3093,12 @@ module injection_arbiter_tb;
       "feedback_burst":    test_feedback();
       "registers":         test_registers();
       "random":            test_random();
+      "two_source_gaps":   test_two_source_gaps();
+      "incast":            test_incast();
+      "vc_fairness":       test_vc_fairness();
+      "late_ack":          test_late_ack();
+      "pool_resize":       test_pool_resize();
+      "reset_edges":       test_reset_edges();
       default:            model.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -85,7 +85,6 @@ package reference_model_pkg;
     if (address == NONMIN_MASK_ADDRESS)    return 32'h0000_FF00;
     if (address == ORDERED_MASK_ADDRESS)   return 32'h0000_FFFF;
     if (address == UNORDERED_MASK_ADDRESS) return 32'h0000_FFFF;
-    if (address == E2E_LIMIT_ADDRESS)      return 32'h0000_0010;
     if (address == SHARED_SIZE_ADDRESS)    return 32'h0000_0020;
     if (address == VC_MAP_ADDRESS)         return 32'h0302_0100;
     if (address == VC_MAP_ADDRESS + 4)     return 32'h0706_0504;
@@ -499,9 +498,8 @@ package reference_model_pkg;
     // or may not have taken effect, so the value read back decides.
     function void resolve_register(bit [11:0] address, bit [31:0] value);
       int last = epoch_config.size() - 1;
-      if (epoch_settle[last] != NEVER)
-        return;
-      epoch_settle[last] = now;
+      if (epoch_settle[last] == NEVER)
+        epoch_settle[last] = now;
       if (current().get_register(address) != (value & register_writable(address))) begin
         arbiter_config actual = current().copy();
         actual.set_register(address, value);
@@ -509,6 +507,19 @@ package reference_model_pkg;
         epoch_begin.push_back(now);
         epoch_settle.push_back(now);
       end
+    endfunction
+
+    // A write cut by the AXI reset may have been accepted at the edges before
+    // the reset acts, so the register stays open until it is read back.
+    function void write_uncertain(bit [11:0] address, bit [31:0] data);
+      arbiter_config next;
+      if (epoch_settle[epoch_config.size() - 1] == NEVER)
+        return;
+      next = current().copy();
+      next.set_register(address, data);
+      epoch_config.push_back(next);
+      epoch_begin.push_back(now);
+      epoch_settle.push_back(NEVER);
     endfunction
 
     function void clear_counter(bit [11:0] address);
@@ -814,8 +825,11 @@ package reference_model_pkg;
       int limit;
       path_event_t path_event;
 
+      // The packets counted here were all scored before the last of them,
+      // which was scored after this request was accepted and at least six
+      // cycles before this grant. A limit lowered since then takes no credit back.
       e2e_used[dest]++;
-      limit = limit_bound(now, now, 1, 0, 0);
+      limit = limit_bound(request.accepted, now - SCORE_LATE, 1, 0, 0);
       if (e2e_used[dest] > limit)
         fail($sformatf("dest %0d has %0d packets granted and not acknowledged, E2E_LIMIT is %0d",
                        dest, e2e_used[dest], limit));

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 : "${FLOW_HOME:?FLOW_HOME must point at the flow scripts with the asap7 platform}"

@@ -16,7 +16,10 @@ to R15 were found after that round, by working the destination state
 pipeline out edge by edge, by the model checker and by the workload run, and
 they changed the plan in the same way. R14 and R15 are given the same review
 as the plan: each has its failing case, and each fix was checked by the
-model or by a bench run.
+model or by a bench run. Rows R16 to R21 come from a second review of the
+plan, which worked cases through it on paper. Each was then run as a bench
+test on the design as it stood, and the design was changed only where the
+test failed.
 
 Findings
 ========
@@ -216,8 +219,10 @@ this table was last updated at.
        pin early, so a later packet can overtake N.
      - high
      - The integration notes require the link layer to be reset with the
-       core and to drop every acknowledge of a packet granted before the
-       reset. Saturating counters only hide the case where a count is
+       core. Dropping every acknowledge of a packet granted before the reset
+       was first made a rule for the link layer as well, which it cannot
+       keep for acknowledges already in the fabric, and R20 replaces that
+       part. Saturating counters alone only hide the case where a count is
        already zero.
      - Message model, run with late acknowledges (fails as it must).
        ``+test=resets`` checks that returns and acknowledges during the reset
@@ -238,6 +243,102 @@ this table was last updated at.
      - ``+test=workload``, ``+test=latency`` with a merging acknowledge on
        the request's bank every cycle.
      - 1.916 grants per cycle, 9 cycles
+   * - R16
+     - Destination 37 has an ordered count of zero. Source 0's ordered packet
+       P is picked, and source 1's ordered packet Q to 37 is picked three
+       cycles later. With the state read at edge 3, Q reads before P writes,
+       and at Q's Tree 2 cycle P has left the edge 6 and edge 7 registers.
+       Q takes its own minimum, the count ends at 1 with two packets out, and
+       the first acknowledge releases the pin. Four cycles fail as well.
+     - high
+     - The case of R12 with two sources. The fix of R12 holds, since the
+       read at edge 5 leaves only the two entries ahead to forward, whatever
+       their source.
+     - ``+test=two_source_gaps``: ordered packets of two and three sources
+       to one destination at gaps of 0 to 6 cycles, checking the shared pin
+       and the counts, and the newest of two forwarded states.
+     - planned
+   * - R17
+     - All 16 sources hold ordered requests to destination 37, whose 8
+       end-to-end credits are in use. Every request fails at Tree 2 and
+       rewinds, so some lane uses bank 1 in every cycle. The 8 acknowledges
+       merge into one queue entry, which waits for a free bank cycle, and the
+       reserve never acts because the queue never holds three entries. The
+       credits are never released and the block stops.
+     - high
+     - The case of R13 with 16 sources. The fix of R13 holds: the oldest
+       acknowledge takes its bank once it has waited 3 cycles.
+     - ``+test=incast``: 16 sources backlogged to one destination with its
+       limit in use, checking that a grant follows each freeing acknowledge
+       within the interface specification's bound.
+     - planned
+   * - R18
+     - ``aresetn`` falls just before an ``aclk`` edge while a write to
+       ``E2E_LIMIT`` is passed to the core. The synchronizer's clear makes
+       the reset level fall at once, so the interface registers, which reset
+       synchronously, see their inputs change inside the setup window. The
+       running core samples a half-cleared write. A core reset alone reaches
+       the ready and response registers of the running ``aclk`` domain in the
+       same way. Zero-delay simulation passes, and static timing does not
+       time an asynchronous clear.
+     - high
+     - Each reset pin is sampled by two flip-flops of its own clock, with no
+       clear, for assertion as well as release. The reset is a register
+       output, and reaches the other domain only through registers that it
+       resets, so every path is timed.
+     - ``+test=reset_edges``: each reset pin falls between clock edges with
+       a write to ``E2E_LIMIT`` in flight, which leaves the old value or
+       exactly the new one. The bench checks in every run that the block's
+       reset levels change only at their clock edges. Sign-off timing of
+       the paths from the synchronizers.
+     - planned
+   * - R19
+     - Sources 5 and 6 wait on VC 7, which gets one credit back every 16
+       cycles, while source 0 is granted on VC 1 in between. Each of source
+       0's grants leaves the round-robin pointer at 1, so source 5 is first
+       whenever VC 7 has its credit, and source 6, picked from the other end
+       or dropped on the conflict, is never granted.
+     - high
+     - The arbiter keeps the order of the sources' last grants. While a VC
+       has fewer than two credits, a head on it is not eligible if a source
+       granted less recently waits on the same VC. A first fix with one
+       served bit per source passed a source twice in a row at the start of
+       each round and was replaced.
+     - ``+test=vc_fairness``: the case above, checking that each of the
+       sources on VC 7 gets its share of the credits.
+     - planned
+   * - R20
+     - Three ordered packets to destination 37 are in the fabric when the
+       core and the link layer are reset. After the sweep software restores
+       the limits, and a new ordered packet to 37 takes path 5. An old
+       acknowledge then arrives from the fabric, which the link layer's reset
+       did not recall. The count falls to zero with the new packet in
+       flight, so a later ordered packet can take another path and overtake
+       it.
+     - high
+     - ``E2E_LIMIT`` resets to zero, so nothing is granted after a core
+       reset, and the integration notes require software to keep it at zero
+       until the longest packet and acknowledge lifetime in the fabric has
+       passed. Late acknowledges then find counts of zero and are discarded.
+       This replaces the rule of R14 that the link layer drop them.
+     - Message model, run with late acknowledges. ``+test=late_ack``: a core
+       reset with ordered packets outstanding, the limit read back as zero,
+       late acknowledges counted as discards, then ordered traffic checked.
+     - planned
+   * - R21
+     - VC 3 has a dedicated pool of 8 with 6 credits in use. Software writes
+       the size as 10 during traffic. A design that loads a free-credit
+       counter from the size gives 10 free with 6 in use, and 16 packets go
+       into 10 buffers. A design that treats the size only as a ceiling
+       never gives the 2 new credits. The plan leaves the effect undefined.
+     - medium
+     - The design stores credits in use and compares them with the size, so
+       the free credits are always the size less those in use (4 here). The
+       interface specification now states this for every pool.
+     - ``+test=pool_resize``: dedicated and shared pool sizes raised and
+       lowered with credits in use, checking the grants against the new
+       size and the credits in use in every cycle.
+     - planned
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

@@ -87,20 +87,28 @@ flat timing. In ``shift`` mode both clocks come from the tester at
 100 MHz.
 
 ``rst_n`` resets the core and ``aresetn`` the AXI4-Lite slave. Both may be
-asserted asynchronously, and each is released inside the block through a
-synchronizer. An AXI reset alone leaves the core running with its
-configuration.
+asserted and released asynchronously, with the clocks running. Each is
+sampled by a two-stage synchronizer in its own domain, for assertion as well
+as release, so the reset acts two cycles of its clock after the pin changes
+and must be held low for at least four cycles. An AXI reset alone leaves the
+core running with its configuration.
 
 The top must reset the link layer whenever it asserts ``rst_n``. A core reset
 clears all credit and outstanding counts, and the block ignores credit
-returns and acknowledges until its sweep ends. A return or acknowledge for a
-grant made before the reset, arriving after the sweep, would be counted
-against the new state: the message model shows a late acknowledge clearing
-the credits of a newer packet and releasing an ordered pin early (the design
-review, row R14). The link layer must therefore forget those grants with the
-block, and drop every acknowledge and credit return of a packet granted
-before the reset. The pool sizes must then be written to match the link layer's buffers
-before traffic starts.
+returns and acknowledges until its sweep ends. The pool sizes must then be
+written to match the link layer's buffers before traffic starts.
+
+Resetting the link layer does not recall packets or acknowledges that are
+already in the fabric. An acknowledge of a packet granted before the reset
+can therefore arrive after the sweep, and would be counted against a newer
+packet to the same destination: it would clear that packet's credits and,
+for ordered traffic, release the pinned path while the packet is still in
+flight (the design review, rows R14 and R20). ``E2E_LIMIT`` resets to zero,
+so that the block grants nothing after a core reset, and software must keep
+it at zero until the longest lifetime of a packet and its acknowledge in the
+fabric has passed since ``rst_n`` was asserted. Late acknowledges then find
+counts of zero, and each is counted in ``ACK_DISCARDS`` and has no other
+effect.
 
 Ports
 =====

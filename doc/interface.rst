@@ -24,11 +24,17 @@ Port         Period     Use
 ===========  =========  ===========================================================
 ``clk``      1.176 ns   core logic, every port except ``s_axi_*``
 ``aclk``     2.352 ns   AXI4-Lite slave; every rising edge lies on a ``clk`` rising edge
-``rst_n``    n/a        core reset, asynchronous assertion, released after two ``clk`` edges
-``aresetn``  n/a        AXI4-Lite reset, asynchronous assertion, released after two ``aclk`` edges
+``rst_n``    n/a        core reset, asynchronous at the pin
+``aresetn``  n/a        AXI4-Lite reset, asynchronous at the pin
 ===========  =========  ===========================================================
 
-A reset must be held low for at least four cycles of its own clock.
+Each reset pin is sampled by two flip-flops of its own clock, when it falls
+as well as when it rises. The reset therefore takes effect at the second
+rising edge of that clock after the pin falls, and ends at the second rising
+edge after the pin rises. Between those edges the synchronized reset is a
+register output, so no register of either domain sees it change between
+clock edges. A reset must be held low for at least four cycles of its own
+clock, with the clocks running.
 
 Core reset
 ----------
@@ -37,13 +43,13 @@ While ``rst_n`` is low, and for the initialization sweep after it, the core
 accepts nothing:
 
 * ``req_ready`` is low, and ``grant0_valid`` and ``grant1_valid`` are low
-  from the second ``clk`` edge after ``rst_n`` falls.
+  from the fourth ``clk`` edge after ``rst_n`` falls.
 * Credit returns, acknowledges and feedback messages are ignored. They are
   not counted as discards.
-* ``s_axi_awready`` and ``s_axi_arready`` are low from the second ``aclk``
+* ``s_axi_awready`` and ``s_axi_arready`` are low from the third ``aclk``
   edge after ``rst_n`` falls. An AXI access accepted before then and not yet
-  answered at the first ``clk`` edge after ``rst_n`` falls is answered with
-  SLVERR, and any register it wrote returns to its reset value.
+  answered when the core reset takes effect is answered with SLVERR, and any
+  register it wrote returns to its reset value.
 * Every queue, counter, credit and configuration register returns to its
   reset value, and requests and grants in flight are lost.
 
@@ -56,12 +62,13 @@ high is accepted.
 AXI reset
 ---------
 
-``aresetn`` resets only the AXI4-Lite slave. From the first ``aclk`` edge
+``aresetn`` resets only the AXI4-Lite slave. From the third ``aclk`` edge
 after it falls until it is released, every ``s_axi_*`` ready and valid output
-is low, and the core keeps running with
-its configuration. An access in progress is aborted and gets no response. A
-write whose address and data were both accepted before ``aresetn`` fell may
-or may not take effect. An access presented in the first ``aclk`` cycle after
+is low, and the core keeps running with its configuration. An access in
+progress when the AXI reset takes effect is aborted and gets no response. A
+write whose address and data were both accepted by then either takes effect
+with exactly the data written or has no effect, and no other register
+changes. An access presented in the first ``aclk`` cycle after
 ``aresetn`` has been released is accepted.
 
 Ports
@@ -196,7 +203,9 @@ End-to-end credits
 
 Each destination has a count of end-to-end credits in use, the packets scored
 to it and not yet acknowledged. A request is scored only while that count is
-below ``E2E_LIMIT``. A request that finds the limit reached waits at the head
+below ``E2E_LIMIT``. ``E2E_LIMIT`` resets to zero, so after a core reset no
+request is scored until software writes it. The integration notes say when
+software may do so. A request that finds the limit reached waits at the head
 of the scored part of its queue and is tried again. The younger requests of
 its source wait behind it, and requests of other sources go on. Each failed
 try increments ``E2E_RETRIES``.
@@ -210,7 +219,11 @@ dedicated pool of ``DEDICATED`` credits and may hold up to ``THRESHOLD``
 credits of one shared pool of ``SHARED_SIZE`` credits. A grant on VC v takes
 a dedicated credit while v has one, and otherwise a shared credit if the
 shared pool has one free and v holds fewer than its threshold. With neither,
-requests on v wait. A credit return on VC v gives back a shared credit if v
+requests on v wait. The free credits of a pool are its size less its credits
+in use, in every cycle, so a size written during traffic changes the free
+credits by the new size less the old one. For example, a dedicated pool of 8
+with 6 credits in use that is written to 10 has 4 free credits, and written
+to 4 it has none until three credits have returned. A credit return on VC v gives back a shared credit if v
 holds one, and otherwise a dedicated one. A return on a VC that has no credit
 in use is discarded and counted in ``CREDIT_DISCARDS``. Credits in use never
 exceed the pool sizes, in any cycle, whatever two grants are picked together.
@@ -220,7 +233,12 @@ Grants
 
 Every source's grants leave in the order of its requests. Between sources the
 order is free: the grant arbiter is round-robin, and a source whose first
-scored request is eligible is granted within 16 cycles. A request presented to
+scored request is eligible is granted within 16 cycles. Sources whose first
+scored requests wait on one VC are granted on it in turns. While VC v has
+fewer than two credits available, a first scored request on v is passed over
+if another source whose last grant is older waits on v, so that a VC with one
+credit returned at a time serves each of n waiting sources once in every n
+credits. A request presented to
 an idle block is granted 9 cycles after the edge that samples it (the grant is
 on the pins after the ninth rising edge, counting the sampling edge as zero),
 and within 10 cycles when acknowledges arrive for its bank in every cycle.
@@ -233,7 +251,9 @@ An acknowledge subtracts ``ack_count`` from the end-to-end credits in use of
 local outstanding count of ``ack_path``. Each count stops at zero, and an
 acknowledge that finds any of them smaller than ``ack_count`` increments
 ``ACK_DISCARDS`` once. The local count changes within 3 cycles, and the
-destination counts within 12 cycles.
+destination counts within 12 cycles, whatever the requests do. Requests that
+wait for end-to-end credit of a destination keep retrying, and the first of
+them is granted within 24 cycles of the acknowledge that frees a credit.
 
 Each destination-state bank serves one lane per cycle, a request or an
 acknowledge. Acknowledges wait in a four-entry queue, where those of one
@@ -274,7 +294,7 @@ Address   Name                 Type  Reset       Fields
 0x014     ``NONMIN_MASK``      RW    0xFF00      [15:0] path is non-minimal
 0x018     ``ORDERED_MASK``     RW    0xFFFF      [15:0] candidates of ordered requests
 0x01C     ``UNORDERED_MASK``   RW    0xFFFF      [15:0] candidates of unordered requests
-0x020     ``E2E_LIMIT``        RW    0x10        [7:0] end-to-end credits per destination
+0x020     ``E2E_LIMIT``        RW    0           [7:0] end-to-end credits per destination
 0x024     ``SHARED_SIZE``      RW    0x20        [7:0] shared pool credits
 0x028     ``SHARED_USED``      RO    0           [7:0] shared credits in use
 0x040     ``VC_MAP0``          RW    0x03020100  entries 0 to 3, entry n at bits 8(n%4)+4 to 8(n%4)
@@ -294,9 +314,8 @@ as an event, the counter reads 1 afterwards.
 
 A configuration write takes effect in the core within 4 ``clk`` cycles of its
 response. Requests already in the pipeline may be scored with the old or the
-new value, and credits already in use stay in use when a pool size is written
-below them, so that no further grant takes a credit from that pool until
-enough credits have returned.
+new value. Credits already in use stay in use when a pool size is written,
+as given under VC and link credits.
 
 AXI4-Lite slave
 ---------------
@@ -322,6 +341,7 @@ Two feedback messages, one path, one cycle  message 1 wins
 Two grants on one VC in a cycle             both only if the VC has two credits available, otherwise one
 Two grants drawing on the shared pool       both only if the pool has two credits free or the first used a dedicated credit
 Two credit returns on one VC                both apply, return 0 first
+Heads of several sources on one VC          granted in turns, as given under Grants
 AXI write and core update of one register   configuration is written only by AXI; a counter clear and event gives 1
 AXI read and write together                 the write is served first
 ==========================================  ======================================================

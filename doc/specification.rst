@@ -131,6 +131,20 @@ and the registered flags block it for the next cycle. The order in which a
 grant takes dedicated and shared credits is given in the interface
 specification, section VC and link credits.
 
+The round-robin pointer moves past the first winner of every grant, so when
+a VC gets one credit at a time, two sources waiting on it meet the pointer
+where the other grants of the cycle left it. The source nearer to it would
+take every credit, and the other would never be granted (the design review,
+row R19). The arbiter therefore keeps the order in which the 16 sources were
+last granted, as 120 registers, one for each pair. While a VC has fewer than
+two credits available, a head on it is not eligible if a head on the same
+VC waits whose source was granted less recently. The oldest waiting source
+of a scarce VC is thus the only one that can take its credit, and it keeps
+that credit until the round-robin reaches it, within 16 cycles. The order is
+read from registers alongside the credit flags and adds one gate to the
+loop. A VC with two credits or more is left to the round-robin, so that it
+can still take both grants of a cycle.
+
 Destination state
 =================
 
@@ -293,10 +307,18 @@ In ``shift`` both clocks come from the tester.
 Resets
 ------
 
-``rst_n`` resets the core and ``aresetn`` resets the AXI4-Lite slave. Each is
-asserted asynchronously at its pin and released through a two-stage
-``reset_synchronizer`` in its domain. All other registers reset
-synchronously, because the kit's scan flip-flops have no asynchronous reset.
+``rst_n`` resets the core and ``aresetn`` resets the AXI4-Lite slave. Each
+pin is asynchronous, and a two-stage ``reset_synchronizer`` in its domain
+samples it for assertion as well as release. Every register resets
+synchronously, because the kit's scan flip-flops have no asynchronous reset,
+and a reset level that fell between clock edges would reach their inputs
+inside the setup window. In the running domain it would then be captured as
+a half-written configuration or a corrupt handshake (the design review, row
+R18). The two stages have no clear of their own, so the reset of each
+domain is a register output timed like any other path, and it reaches the
+other domain only through the registers that it resets. The two stages are
+left out of the scan chains, because in ``test_mode`` their output is
+held off.
 No port accepts a transfer while the logic behind it is in reset, and the
 interface specification, section Clocks and resets, gives what is seen at the
 ports.
@@ -312,11 +334,14 @@ An AXI reset alone aborts only the access in the slave. The core keeps
 running with its configuration.
 
 A credit return or acknowledge for a grant made before a core reset must not
-reach the block after it, because the block no longer counts that grant. The link layer must therefore be reset with the core, and the
-integration notes make this a rule for the top. The counters saturate at
-zero and at their limits and count what they discard. A fault of this kind
-is then seen in the status registers instead of wrapping a count (the
-design review, row R4).
+reach the block after it, because the block no longer counts that grant. The
+link layer must therefore be reset with the core. Acknowledges already in the
+fabric are not recalled by that reset, so ``E2E_LIMIT`` resets to zero and
+software keeps it there until they have all arrived (the integration notes,
+and the design review, rows R14 and R20). The counters saturate at zero and
+at their limits and count what they discard. A fault of this kind is then
+seen in the status registers instead of wrapping a count (the design review,
+row R4).
 
 Scan
 ====
@@ -329,9 +354,8 @@ chain must be at most 10% longer than the shortest. With the estimate of
 back, only through a lockup latch, because the two clocks have separate
 trees that are not balanced against each other. Register groups with a
 common load enable are clocked through ICG cells, whose test enable is
-``scan_en`` to let all registers shift. In ``test_mode`` each reset
-synchronizer passes its pin straight through, and the tester controls the
-resets.
+``scan_en`` to let all registers shift. In ``test_mode`` the synchronized
+resets are held off, so that scan alone sets every register.
 
 Floorplan
 =========

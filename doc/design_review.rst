@@ -208,9 +208,8 @@ this table was last updated at.
        acknowledge has waited 3 cycles, when a request lane could take the
        bank.
      - Destination state pipeline model, incast run with the age limit
-       (the run without it fails). A bench run of this incast case is
-       planned.
-     - model passes
+       (the run without it fails). ``+test=incast`` (see R17).
+     - model and bench pass
    * - R14
      - Packet P is granted and acknowledged, its acknowledge is still in the
        fabric, and a core reset runs. After the sweep packet N is granted to
@@ -226,8 +225,9 @@ this table was last updated at.
        already zero.
      - Message model, run with late acknowledges (fails as it must).
        ``+test=resets`` checks that returns and acknowledges during the reset
-       and the sweep are ignored.
-     - integration rule
+       and the sweep are ignored, and ``+test=late_ack`` those after it (see
+       R20).
+     - passes, with the integration rule of R20
    * - R15
      - With an acknowledge every cycle, as in the workload run, the queue
        stays near three entries, and the plan's reserve rule then takes a
@@ -257,7 +257,7 @@ this table was last updated at.
      - ``+test=two_source_gaps``: ordered packets of two and three sources
        to one destination at gaps of 0 to 6 cycles, checking the shared pin
        and the counts, and the newest of two forwarded states.
-     - planned
+     - passes
    * - R17
      - All 16 sources hold ordered requests to destination 37, whose 8
        end-to-end credits are in use. Every request fails at Tree 2 and
@@ -271,7 +271,7 @@ this table was last updated at.
      - ``+test=incast``: 16 sources backlogged to one destination with its
        limit in use, checking that a grant follows each freeing acknowledge
        within the interface specification's bound.
-     - planned
+     - passes
    * - R18
      - ``aresetn`` falls just before an ``aclk`` edge while a write to
        ``E2E_LIMIT`` is passed to the core. The synchronizer's clear makes
@@ -291,7 +291,7 @@ this table was last updated at.
        exactly the new one. The bench checks in every run that the block's
        reset levels change only at their clock edges. Sign-off timing of
        the paths from the synchronizers.
-     - planned
+     - bench passes, sign-off run 04
    * - R19
      - Sources 5 and 6 wait on VC 7, which gets one credit back every 16
        cycles, while source 0 is granted on VC 1 in between. Each of source
@@ -306,7 +306,7 @@ this table was last updated at.
        each round and was replaced.
      - ``+test=vc_fairness``: the case above, checking that each of the
        sources on VC 7 gets its share of the credits.
-     - planned
+     - passes
    * - R20
      - Three ordered packets to destination 37 are in the fabric when the
        core and the link layer are reset. After the sweep software restores
@@ -324,7 +324,7 @@ this table was last updated at.
      - Message model, run with late acknowledges. ``+test=late_ack``: a core
        reset with ordered packets outstanding, the limit read back as zero,
        late acknowledges counted as discards, then ordered traffic checked.
-     - planned
+     - passes
    * - R21
      - VC 3 has a dedicated pool of 8 with 6 credits in use. Software writes
        the size as 10 during traffic. A design that loads a free-credit
@@ -338,7 +338,7 @@ this table was last updated at.
      - ``+test=pool_resize``: dedicated and shared pool sizes raised and
        lowered with credits in use, checking the grants against the new
        size and the credits in use in every cycle.
-     - planned
+     - passes
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

@@ -4,13 +4,17 @@
 
 # Strap sizes
 # The rails between M5 straps carry most of the drop in dense logic, so the
-# M5 straps are wide and close. Each net's M7 straps stand 6 um apart, which
-# goes an odd number of times into the 30 um feed pitch, so both feed grids
-# land on straps of their own net with VSS half a feed pitch from VDD.
+# M5 straps are wide and close. Each net's M6 and M7 straps stand 6 um apart,
+# which goes an odd number of times into the 30 um feed pitch, so every feed
+# point of both grids lands on a crossing of its own net's M6 and M7 straps,
+# with VSS half a feed pitch from VDD. A feed point between crossings sends
+# its whole current along one M7 strap to the next via array, which cost
+# half of the drop budget in the first 2 um.
 set m5_width   0.312
 set m5_pitch   2.160
 set m6_width   0.544
-set m6_pitch   6.480
+set m6_pitch   6.000
+set m6_first   2.000
 set m7_width   0.544
 set m7_pitch   6.000
 set m7_first   5.000
@@ -39,7 +43,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_left   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 
@@ -49,7 +54,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
-  -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset 1.0
+  -spacing [expr {$m6_pitch / 2 - $m6_width}] \
+  -offset [expr {$m6_first - $core_bottom}] -starts_with GROUND
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -offset [expr {$m7_first - $core_left}]
@@ -66,13 +72,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # -----------------------------------------------------------------------------
 
 # M5 straps over each memory reach its M4 supply stripes, and the core's M6
-# straps cross them.
+# straps cross them. They are as wide as the core's M5 straps, because each
+# memory's current leaves through them alone.
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 
-add_pdn_stripe -grid memory -layer M5 -width 0.120 -pitch 2.16 -spacing 0.96 -offset 0.5
+add_pdn_stripe -grid memory -layer M5 -width $m5_width -pitch $m5_pitch \
+  -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset 0.5
 
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}

@@ -71,16 +71,24 @@ xcheck:
 	cat $(XCHECK_DIR)/sim.log
 	@grep -q "^xcheck: PASS" $(XCHECK_DIR)/sim.log || { echo "xcheck: no PASS line in $(XCHECK_DIR)/sim.log"; exit 1; }
 
-# The RTL is copied and grant1_valid taken out of the reset. The check must
-# fail, and on that output.
+# The RTL is copied twice: once with grant1_valid taken out of the reset, and
+# once with the reset synchronizers' asynchronous clear put back. The check
+# must fail on each, and on that output or reset level.
 xcheck-fault:
 	rm -rf $(XCHECK_FAULT)
-	mkdir -p $(XCHECK_FAULT)
-	cp --parents $(RTL_FILES) $(XCHECK_FAULT)
-	patch -p1 -d $(XCHECK_FAULT) -i $(abspath tests/cases/xcheck_grant1_valid_no_reset.patch)
-	@if $(call xcheck_run,$(addprefix $(XCHECK_FAULT)/,$(RTL_FILES)),$(XCHECK_FAULT)); then \
-	   cat $(XCHECK_FAULT)/sim.log; echo "xcheck-fault: grant1_valid without reset passed"; exit 1; \
+	mkdir -p $(XCHECK_FAULT)/grant1 $(XCHECK_FAULT)/clear
+	cp --parents $(RTL_FILES) $(XCHECK_FAULT)/grant1
+	cp --parents $(RTL_FILES) $(XCHECK_FAULT)/clear
+	patch -p1 -d $(XCHECK_FAULT)/grant1 -i $(abspath tests/cases/xcheck_grant1_valid_no_reset.patch)
+	patch -p1 -d $(XCHECK_FAULT)/clear -i $(abspath tests/cases/xcheck_reset_async_clear.patch)
+	@if $(call xcheck_run,$(addprefix $(XCHECK_FAULT)/grant1/,$(RTL_FILES)),$(XCHECK_FAULT)/grant1); then \
+	   cat $(XCHECK_FAULT)/grant1/sim.log; echo "xcheck-fault: grant1_valid without reset passed"; exit 1; \
 	 fi
-	@grep "grant1_valid is x" $(XCHECK_FAULT)/sim.log || \
-	  { cat $(XCHECK_FAULT)/sim.log; echo "xcheck-fault: the check failed, but not on grant1_valid"; exit 1; }
-	@echo "xcheck-fault: the check failed on grant1_valid as it must"
+	@grep "grant1_valid is x" $(XCHECK_FAULT)/grant1/sim.log || \
+	  { cat $(XCHECK_FAULT)/grant1/sim.log; echo "xcheck-fault: the check failed, but not on grant1_valid"; exit 1; }
+	@if $(call xcheck_run,$(addprefix $(XCHECK_FAULT)/clear/,$(RTL_FILES)),$(XCHECK_FAULT)/clear); then \
+	   cat $(XCHECK_FAULT)/clear/sim.log; echo "xcheck-fault: reset synchronizers with a clear passed"; exit 1; \
+	 fi
+	@grep "reset level changed" $(XCHECK_FAULT)/clear/sim.log || \
+	  { cat $(XCHECK_FAULT)/clear/sim.log; echo "xcheck-fault: the check failed, but not on a reset level"; exit 1; }
+	@echo "xcheck-fault: both cases failed as they must"

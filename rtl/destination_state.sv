@@ -444,9 +444,9 @@ module destination_state #(
     );
 
     // One reader and one writer per bank
-    assert property (@(posedge clk) disable iff (reset) $onehot0(reader_hit));
-    assert property (@(posedge clk) disable iff (reset) $onehot0(writer_hit));
-    assert property (@(posedge clk) disable iff (reset) sweeping |-> (reader_hit == 3'b000 && writer_hit == 3'b000));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(reader_hit));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(writer_hit));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) sweeping |-> (reader_hit == 3'b000 && writer_hit == 3'b000));
   end
 
   // ---------------------------------------------------------------------------
@@ -721,18 +721,18 @@ module destination_state #(
 
   // At most one lane of a stage holds a destination
   for (genvar i = 0; i < 3; i++) begin : forward_check
-    assert property (@(posedge clk) disable iff (reset) $onehot0(near_hit[i]));
-    assert property (@(posedge clk) disable iff (reset) $onehot0(far_hit[i]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(near_hit[i]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(far_hit[i]));
   end
 
   // The acknowledge queue never overflows
-  assert property (@(posedge clk) disable iff (reset) !overflow);
-  assert property (@(posedge clk) disable iff (reset) (queue_valid & (queue_valid + 4'd1)) == 4'b0000);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !overflow);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (queue_valid & (queue_valid + 4'd1)) == 4'b0000);
 
   // No traffic before the sweep ends
-  assert property (@(posedge clk) disable iff (reset) sweeping |-> (queue_valid == 4'b0000 && tree_valid == 2'b00 && pick_valid == 2'b00));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) sweeping |-> (queue_valid == 4'b0000 && tree_valid == 2'b00 && pick_valid == 2'b00));
 
   // The two lanes never hold one source
-  assert property (@(posedge clk) disable iff (reset) (failed == 2'b11) |-> (result_source[0] != result_source[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (failed == 2'b11) |-> (result_source[0] != result_source[1]));
 
 endmodule

@@ -356,17 +356,17 @@ module grant_arbiter (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  pop_count : assert property (@(posedge clk) disable iff (reset)
+  pop_count : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $countones(grant_pop) <= 2);
 
-  pops_differ : assert property (@(posedge clk) disable iff (reset)
+  pops_differ : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot0(first) && $onehot0(second) && (first & second) == '0);
 
-  pop_valid : assert property (@(posedge clk) disable iff (reset)
+  pop_valid : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (grant_pop & ~eligible) == '0);
 
   for (genvar i = 0; i < 16; i++) begin : head
-    vc_in_word : assert property (@(posedge clk) disable iff (reset)
+    vc_in_word : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       head_valid[i] |-> head_vc[i] == head_word[i][17:13]);
   end
 

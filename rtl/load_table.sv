@@ -270,13 +270,13 @@ module load_table #(
     );
 
     // Entries fill from the front, and the sweep owns the write port
-    assert property (@(posedge clk) disable iff (reset) queue_valid[1] |-> queue_valid[0]);
-    assert property (@(posedge clk) disable iff (reset) sweep_active |-> !queue_valid[0]);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_valid[1] |-> queue_valid[0]);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) sweep_active |-> !queue_valid[0]);
   end
 
   // At most the second message of a cycle is dropped
   assign feedback_drop_events = {1'b0, bank_drop != '0};
 
-  assert property (@(posedge clk) disable iff (reset) $onehot0(bank_drop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(bank_drop));
 
 endmodule

@@ -192,13 +192,13 @@ module pair_picker (
   // ---------------------------------------------------------------------------
 
   // Lanes are on different banks
-  assert property (@(posedge clk) disable iff (reset) (pick_valid == 2'b11) |-> (pick_dest[0][1:0] != pick_dest[1][1:0]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (pick_valid == 2'b11) |-> (pick_dest[0][1:0] != pick_dest[1][1:0]));
 
   // At most one entry per source and per bank, two in all
-  assert property (@(posedge clk) disable iff (reset) $countones(issue) == 32'($countones(lane_found)));
-  assert property (@(posedge clk) disable iff (reset) (issue & ~candidate_valid) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $countones(issue) == 32'($countones(lane_found)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (issue & ~candidate_valid) == '0);
 
   // A bank left free is not picked
-  assert property (@(posedge clk) disable iff (reset) (bank_chosen & excluded_bank) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (bank_chosen & excluded_bank) == '0);
 
 endmodule

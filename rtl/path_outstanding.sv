@@ -103,6 +103,6 @@ module path_outstanding #(
   assign arrival_underflow = underflow != '0;
 
   // Acknowledges reach one path only
-  assert property (@(posedge clk) disable iff (reset) $onehot0(underflow));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(underflow));
 
 endmodule

@@ -322,7 +322,7 @@ module path_scorer #(
     assign tree_path[l] = final_candidate ? final_path : 4'd0;
 
     // Exactly one winner in each tree
-    assert property (@(posedge clk) disable iff (reset) $onehot(final_winner));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot(final_winner));
   end
 
 endmodule

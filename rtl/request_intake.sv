@@ -316,28 +316,28 @@ module request_intake (
     // -------------------------------------------------------------------------
 
     // Ready never lets the queue overflow
-    assert property (@(posedge clk) disable iff (reset) occupancy <= 3'd4);
-    assert property (@(posedge clk) disable iff (reset) !(transfer[s] && occupancy == 3'd4));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= 3'd4);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(transfer[s] && occupancy == 3'd4));
 
     // Entries are scored in queue order and only when issued
-    assert property (@(posedge clk) disable iff (reset) score_hit |-> (scored != issued));
-    assert property (@(posedge clk) disable iff (reset) score_hit |-> !rewind[s]);
-    assert property (@(posedge clk) disable iff (reset) rewind[s] |-> (scored != issued));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) score_hit |-> (scored != issued));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) score_hit |-> !rewind[s]);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) rewind[s] |-> (scored != issued));
 
     // The candidate registers follow the issue pointer
-    assert property (@(posedge clk) disable iff (reset) candidate_stored_valid == (issued != tail));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) candidate_stored_valid == (issued != tail));
 
     // The head register mirrors the oldest scored entry
-    assert property (@(posedge clk) disable iff (reset) head_valid[s] == (scored != head));
-    assert property (@(posedge clk) disable iff (reset) grant_pop[s] |-> head_valid[s]);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) head_valid[s] == (scored != head));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) grant_pop[s] |-> head_valid[s]);
   end
 
   // Scored entries carry their own slot
   for (genvar l = 0; l < 2; l++) begin : score_check
-    assert property (@(posedge clk) disable iff (reset) score_valid[l] |-> (score_slot[l] == scored_slot[score_source[l]]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) score_valid[l] |-> (score_slot[l] == scored_slot[score_source[l]]));
   end
 
   // Two lanes never score one source in a cycle
-  assert property (@(posedge clk) disable iff (reset) (score_valid == 2'b11) |-> (score_source[0] != score_source[1]));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (score_valid == 2'b11) |-> (score_source[0] != score_source[1]));
 
 endmodule

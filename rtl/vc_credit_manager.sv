@@ -295,19 +295,19 @@ module vc_credit_manager (
 
     // Assertions
 
-    grant_has_credit : assert property (@(posedge clk) disable iff (reset)
+    grant_has_credit : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       grant_count != 2'd0 |-> credit_one[v]);
 
-    grants_have_two_credits : assert property (@(posedge clk) disable iff (reset)
+    grants_have_two_credits : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       grant_count == 2'd2 |-> credit_two[v]);
 
-    dedicated_within_pool : assert property (@(posedge clk) disable iff (reset)
+    dedicated_within_pool : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       dedicated_draws[v] != 2'd0 |-> 5'(dedicated_used[v]) + 5'(dedicated_draws[v]) <= 5'($past(dedicated_size[v])));
 
-    held_within_threshold : assert property (@(posedge clk) disable iff (reset)
+    held_within_threshold : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       held_draws[v] != 2'd0 |-> 7'(shared_held[v]) + 7'(held_draws[v]) <= 7'($past(shared_threshold[v])));
 
-    returns_within_use : assert property (@(posedge clk) disable iff (reset)
+    returns_within_use : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       4'(dedicated_back[v]) <= dedicated_used[v] && 6'(held_back[v]) <= shared_held[v]);
   end
 
@@ -330,16 +330,16 @@ module vc_credit_manager (
     end
   end
 
-  shared_within_pool : assert property (@(posedge clk) disable iff (reset)
+  shared_within_pool : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     pool_draws != 2'd0 |-> 9'(shared_used) + 9'(pool_draws) <= 9'($past(shared_size)));
 
-  shared_draws_agree : assert property (@(posedge clk) disable iff (reset)
+  shared_draws_agree : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     held_draw_total == 3'(pool_draws));
 
-  shared_returns_agree : assert property (@(posedge clk) disable iff (reset)
+  shared_returns_agree : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     held_back_total == 3'(pool_back));
 
-  shared_used_total : assert property (@(posedge clk) disable iff (reset)
+  shared_used_total : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     held_total == 9'(shared_used));
 
 endmodule

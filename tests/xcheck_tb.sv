@@ -8,7 +8,9 @@ module xcheck_tb;
 
   localparam real CLK_PERIOD       = 1.176;
   localparam int  RESET_CYCLES     = 8;
-  localparam int  RESET_ACT_CYCLES = 3;
+  // Both resets act by the third aclk edge after their pins fall, which is
+  // the sixth clk edge at the latest.
+  localparam int  RESET_ACT_CYCLES = 6;
   localparam int  READY_LIMIT      = 136;
   localparam int  IDLE_CYCLES      = 300;
 
@@ -123,6 +125,30 @@ module xcheck_tb;
     end
   end
 
+  // Reset levels
+  // The synchronized resets must change only at a rising edge of their own
+  // clock. A level that changed between edges would reach the synchronously
+  // reset registers inside their setup window.
+  realtime clk_edge  = -1.0;
+  realtime aclk_edge = -1.0;
+
+  always @(posedge clk) clk_edge = $realtime;
+  always @(posedge aclk) aclk_edge = $realtime;
+
+  always @(dut.reset) begin
+    if ($realtime > 0.0 && $realtime != clk_edge) begin
+      errors++;
+      $error("core reset level changed to %b at %0t, not at a clk edge", dut.reset, $realtime);
+    end
+  end
+
+  always @(dut.axi_reset) begin
+    if ($realtime > 0.0 && $realtime != aclk_edge) begin
+      errors++;
+      $error("AXI reset level changed to %b at %0t, not at an aclk edge", dut.axi_reset, $realtime);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Reset sequence
   // ---------------------------------------------------------------------------
@@ -161,8 +187,9 @@ module xcheck_tb;
     wait_core_ready("and AXI reset");
     clk_cycles(IDLE_CYCLES);
 
-    // AXI reset alone
-    @(negedge aclk);
+    // AXI reset alone, falling 0.3 ns ahead of an aclk edge
+    @(posedge aclk);
+    #(2.0 * CLK_PERIOD - 0.3);
     aresetn = 1'b0;
     clk_cycles(RESET_CYCLES);
     aresetn = 1'b1;
@@ -176,7 +203,7 @@ module xcheck_tb;
     clk_cycles(IDLE_CYCLES);
 
     if (errors == 0) begin
-      $display("xcheck: PASS, no control output unknown after reset");
+      $display("xcheck: PASS, no control output unknown after reset, reset levels change at clock edges");
     end else begin
       $error("xcheck: FAIL, %0d unknown control output samples", errors);
     end

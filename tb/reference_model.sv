@@ -28,6 +28,11 @@ package reference_model_pkg;
   localparam int STARVATION_LIMIT = 200;
   localparam int MESSAGE_LIMIT    = 40;
 
+  // A credit return acts at the core edge two cycles after the edge that
+  // samples it. The grant counted at that edge reaches the pins one cycle
+  // later, so returns and grants are put in the core's order, not the pins'.
+  localparam int RETURN_DELAY = 2;
+
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // ===========================================================================
@@ -177,6 +182,11 @@ package reference_model_pkg;
     int     dest;
   } bank_message_t;
 
+  typedef struct {
+    longint cycle;
+    int     vc;
+  } credit_event_t;
+
   // ===========================================================================
   // Configuration registers
   // ===========================================================================
@@ -323,6 +333,10 @@ package reference_model_pkg;
     int dedicated_used [VCS];
     int shared_used    [VCS];
 
+    credit_event_t credit_events [$];
+    int            dedicated_back [VCS];
+    int            shared_back    [VCS];
+
     int feedback_drops_possible;
     int credit_discards_sure;
     int credit_discards_possible;
@@ -398,7 +412,10 @@ package reference_model_pkg;
       for (int v = 0; v < VCS; v++) begin
         dedicated_used[v] = 0;
         shared_used[v]    = 0;
+        dedicated_back[v] = 0;
+        shared_back[v]    = 0;
       end
+      credit_events.delete();
       path_events.delete();
       load_events.delete();
       ack_events.delete();
@@ -863,18 +880,30 @@ package reference_model_pkg;
       return total;
     endfunction
 
+    function int shared_back_total();
+      int total = 0;
+      for (int v = 0; v < VCS; v++)
+        total += shared_back[v];
+      return total;
+    endfunction
+
+    // A grant is judged on the credits in use at the start of its core
+    // cycle, before the returns of that cycle
     function void take_credit(int vc);
       int dedicated = limit_bound(now - 1, now, 1, 1, vc);
       int threshold = limit_bound(now - 1, now, 1, 2, vc);
       int pool      = limit_bound(now - 1, now, 1, 3, 0);
-      if (dedicated_used[vc] < dedicated)
+      int dedicated_before = dedicated_used[vc] + dedicated_back[vc];
+      int shared_before    = shared_used[vc] + shared_back[vc];
+      int pool_before      = shared_total() + shared_back_total();
+      if (dedicated_before < dedicated)
         dedicated_used[vc]++;
-      else if (shared_used[vc] < threshold && shared_total() < pool)
+      else if (shared_before < threshold && pool_before < pool)
         shared_used[vc]++;
       else begin
         fail($sformatf("grant on VC %0d without a credit: dedicated %0d of %0d, shared %0d of threshold %0d, pool %0d of %0d in use",
-                       vc, dedicated_used[vc], dedicated, shared_used[vc], threshold,
-                       shared_total(), pool));
+                       vc, dedicated_before, dedicated, shared_before, threshold,
+                       pool_before, pool));
         shared_used[vc]++;
       end
     endfunction
@@ -887,18 +916,36 @@ package reference_model_pkg;
     endfunction
 
     function void credit_return(int vc);
+      credit_event_t credit_event;
       if (!core_ready) begin
         ignored_inputs.push_back(now);
         return;
       end
-      if (shared_used[vc] > 0)
-        shared_used[vc]--;
-      else if (dedicated_used[vc] > 0)
-        dedicated_used[vc]--;
-      else if (pending_total == 0)
-        credit_discards_sure++;
-      else
-        credit_discards_possible++;
+      credit_event.cycle = now;
+      credit_event.vc    = vc;
+      credit_events.push_back(credit_event);
+    endfunction
+
+    // Returns acting at the core edge of the grants on the pins next cycle
+    function void apply_returns();
+      for (int v = 0; v < VCS; v++) begin
+        dedicated_back[v] = 0;
+        shared_back[v]    = 0;
+      end
+      while (credit_events.size() > 0 && credit_events[0].cycle <= now - RETURN_DELAY) begin
+        int vc = credit_events[0].vc;
+        void'(credit_events.pop_front());
+        if (shared_used[vc] > 0) begin
+          shared_used[vc]--;
+          shared_back[vc]++;
+        end else if (dedicated_used[vc] > 0) begin
+          dedicated_used[vc]--;
+          dedicated_back[vc]++;
+        end else if (pending_total == 0)
+          credit_discards_sure++;
+        else
+          credit_discards_possible++;
+      end
     endfunction
 
     function bit [31:0] vc_used_expected(int vc);
@@ -1072,6 +1119,7 @@ package reference_model_pkg;
         while (bank_messages[b].size() > 0 && bank_messages[b][0].cycle < now - DROP_WINDOW)
           void'(bank_messages[b].pop_front());
       trim_epochs();
+      apply_returns();
       if (!core_ready)
         return;
 

@@ -219,7 +219,10 @@ dedicated pool of ``DEDICATED`` credits and may hold up to ``THRESHOLD``
 credits of one shared pool of ``SHARED_SIZE`` credits. A grant on VC v takes
 a dedicated credit while v has one, and otherwise a shared credit if the
 shared pool has one free and v holds fewer than its threshold. With neither,
-requests on v wait. The free credits of a pool are its size less its credits
+requests on v wait. A credit return acts two ``clk`` edges after the edge
+that samples it, after every grant that is on the pins by then has taken its
+credit, and each grant is judged on the credits in use at the start of its
+cycle. The free credits of a pool are its size less its credits
 in use, in every cycle, so a size written during traffic changes the free
 credits by the new size less the old one. For example, a dedicated pool of 8
 with 6 credits in use that is written to 10 has 4 free credits, and written

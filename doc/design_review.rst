@@ -135,7 +135,7 @@ this table was last updated at.
      - ``+test=workload``: exactly eight sources backlogged to random
        destinations and an acknowledge in every cycle, printing
        ``FIGURE grants_per_cycle`` (at least 1.9).
-     - 1.916 grants per cycle
+     - 1.913 grants per cycle
    * - R8
      - A lone request to bank 0, while acknowledges for bank 0 arrive in
        every cycle, is held back three times and granted at edge 11.
@@ -237,12 +237,13 @@ this table was last updated at.
      - medium
      - The reserve holds the bank of the oldest acknowledge only when the
        lanes could otherwise cover it (R13's age limit, or three entries that
-       stay past the cycle). The workload run then reaches 1.916. A
+       stay past the cycle). The workload run then reached 1.916, and 1.913
+       with the grant age order of R19. A
        non-merging stream on one bank remains a limit, stated in the
        interface specification, since one read port serves one lane a cycle.
      - ``+test=workload``, ``+test=latency`` with a merging acknowledge on
        the request's bank every cycle.
-     - 1.916 grants per cycle, 9 cycles
+     - 1.913 grants per cycle, 9 cycles
    * - R16
      - Destination 37 has an ordered count of zero. Source 0's ordered packet
        P is picked, and source 1's ordered packet Q to 37 is picked three

@@ -227,7 +227,8 @@ cycle keeps the queue near three entries, and the pipeline model found that
 under incast the one acknowledge that frees a credit can wait for ever while
 failing entries re-pick its bank in every cycle (the design review, rows R13
 and R15). The age limit of 3 cycles cures both: the workload run reaches
-1.916, and the model's incast run passes.
+1.913 with the current arbiter, and the model's incast run and the bench's
+``+test=incast`` pass.
 
 Model checking
 --------------
@@ -590,7 +591,8 @@ margin of 0.1 grants per cycle above the goal. A bank is therefore held only
 when an acknowledge has waited 3 cycles or three stay waiting, and only
 where the lanes could cover it (the design review, rows R7 and R15). The
 workload run (``+test=workload``) keeps eight sources backlogged to random
-destinations and measured 1.916 grants per cycle, against at least 1.9.
+destinations and measured 1.913 grants per cycle in run 04, against at
+least 1.9.
 
 Targets
 -------

@@ -30,10 +30,10 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=ordered_gaps", "+test=credit_exhaustion", "+test=e2e_limit",
-                 "+test=resets", "+test=feedback_burst", "+test=registers", "+test=random +seed=1", "+test=random +seed=2",
-                 "+test=random +seed=3", "+test=two_source_gaps", "+test=incast", "+test=vc_fairness",
-                 "+test=late_ack", "+test=pool_resize", "+test=reset_edges"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=ordered_gaps,two_source_gaps",
+                 "+test=credit_exhaustion,pool_resize,vc_fairness", "+test=e2e_limit,incast",
+                 "+test=resets,reset_edges,late_ack", "+test=feedback_burst", "+test=registers",
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

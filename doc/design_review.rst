@@ -289,9 +289,10 @@ this table was last updated at.
        resets, so every path is timed.
      - ``+test=reset_edges``: each reset pin falls between clock edges with
        a write to ``E2E_LIMIT`` in flight, which leaves the old value or
-       exactly the new one. The bench checks in every run that the block's
-       reset levels change only at their clock edges. Sign-off timing of
-       the paths from the synchronizers.
+       exactly the new one. The four-state X-check (``make xcheck``) fails
+       when either reset level changes away from its clock's rising edge,
+       as it does on a copy with the clear put back. Sign-off timing of the
+       paths from the synchronizers.
      - bench passes, sign-off run 04
    * - R19
      - Sources 5 and 6 wait on VC 7, which gets one credit back every 16

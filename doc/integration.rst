@@ -151,13 +151,14 @@ The block holds its static IR drop to 3% of the supply per rail at SS,
 measured from its feed points, with 2 mW assumed for each memory and the
 cells' power from the workload run. The drop of the top's grid up to the feed
 points adds to the block's. The top must budget its share on top of the
-block's 3%. Run 03 measured 60.8 mW at SS and a drop of 0.53% fed over the
-M7 pins; both rest on the memories' assumed power and are estimates.
+block's 3%. Run 05 measured 60.8 mW at SS and a drop of 2.24% on VDD and
+2.55% on VSS from the feed points. Both rest on the memories' assumed power
+and are estimates.
 
 Scan
 ====
 
-The block has 12 scan chains of 621 or 622 flops on the ports below, with
+The block has 12 scan chains of 645 or 646 flops on the ports below, with
 two lockup latches. Where a chain passes between ``aclk`` and
 ``clk`` registers it does so through a lockup latch, and the tester may drive
 the two clocks from separate pins in ``shift`` mode.

@@ -468,7 +468,13 @@ with the two nets offset by 15 um. Each feed point must lie on a strap of
 its net, and the M7 straps of a net repeat with a period of 30 um. Because
 the nets are offset by half of 30 um, the strap pitch of one net is 30 um
 divided by an odd number. The 30 um feed pitch is 468.75 M7 tracks, and each
-strap is snapped to the nearest track.
+strap is snapped to the nearest track. The M6 straps of each net have the
+same 6 um pitch, placed so that every feed point lies on a crossing of its
+own net's M6 and M7 straps. A feed point between crossings sends its whole
+current, up to 7.5 mA, along one M7 strap to the next via array, and the
+first 2 um of that strap cost about 10 mV in run 03. The M5 straps over the
+memories are 0.312 um wide, like the core's, because each memory's current
+leaves through them alone.
 
 The track shares follow from the strap width. The widest legal strap on M6
 and M7 (0.544 um) blocks 11 tracks of 0.064 um, counting the 0.072 um spacing
@@ -487,9 +493,10 @@ Static IR drop is held to 3% per rail at SS, which is 18.9 mV on each of
 ``VDD`` and ``VSS``, measured from the M7 feed points. Each memory is
 assumed to draw 2 mW (3.2 mA at 0.63 V), because its model carries no
 power, and the row draws 25.4 mA per rail. The cells' power comes from the
-workload run at sign-off, 60.8 mW at SS in run 03 (an estimate, since it
-rests on the memories' assumed power). The drop is expected to be largest
-over the memory row, where a 30 um feed cell holds a whole memory.
+workload run at sign-off, 60.8 mW at SS in run 05 (an estimate, since it
+rests on the memories' assumed power). The drop is largest at the memory
+pins. Run 05 measured 2.24% on ``VDD`` and 2.55% on ``VSS`` from the feed
+points.
 
 In a hierarchy the drops of the levels add. The block keeps its whole 3%,
 measured from its feed points, and the drop of the top's grid up to those

@@ -22,11 +22,12 @@ Run    Stage reached           Cells       WNS     TNS    Hold   Overflow  DRC  
 02     routed, sign-off        42,711      +34     0      +5.8   48 gr     0      15,925 core   `Run 02`_
 03     routed, full sign-off   42,819      +80     0      +10.5  35 gr     0      15,939 core   `Run 03`_
 04     routed, full sign-off   45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 04`_
+05     sign-off pass           45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 05`_
 =====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
-eight memories, runs 02 to 04 as the sign-off command counts them, without
-taps). WNS and hold of runs 02 to 04 are the sign-off command's, with
+eight memories, runs 02 to 05 as the sign-off command counts them, without
+taps). WNS and hold of runs 02 to 05 are the sign-off command's, with
 extracted parasitics, at SS for setup and FF for hold, in both modes.
 Overflow is the placer's final density overflow (gp) or the global router's
 edges over the reserved capacity (gr), all with free tracks. DRC is the
@@ -37,3 +38,4 @@ trees are built.
 .. _Run 02: run02_first_route.rst
 .. _Run 03: run03_signoff.rst
 .. _Run 04: run04_review_fixes.rst
+.. _Run 05: run05_signoff.rst

@@ -147,6 +147,7 @@ module injection_arbiter_tb;
   localparam int AXI_RESET_EDGES  = 3;
   localparam int OPEN_LIMIT       = 'h10;
   localparam int FREED_GRANT      = 24;
+  localparam int FAIR_SETTLE      = 16;
 
   core_state_t  core_state;
   bit           judging;
@@ -170,6 +171,10 @@ module injection_arbiter_tb;
   bit           fair_granted_since [SOURCES][SOURCES];
   bit           fair_idle_since [SOURCES][SOURCES];
   int           fair_checked;
+  longint       fair_waiting_from;
+  int           fair_rotation [$];
+  int           fair_windows;
+  bit           fair_window_reported;
 
   int           watch_dest;
   int           watch_limit;
@@ -423,9 +428,13 @@ module injection_arbiter_tb;
   // Entry [s][o] records whether source o was granted, or had no request
   // waiting, since the last grant of source s on the watched VC.
   function automatic void fair_start(int vc, int sources [$]);
-    fair_vc      = vc;
-    fair_sources = sources;
-    fair_checked = 0;
+    fair_vc              = vc;
+    fair_sources         = sources;
+    fair_checked         = 0;
+    fair_waiting_from    = -1;
+    fair_windows         = 0;
+    fair_window_reported = 1'b0;
+    fair_rotation.delete();
     for (int s = 0; s < SOURCES; s++) begin
       fair_started[s] = 1'b0;
       for (int o = 0; o < SOURCES; o++) begin
@@ -454,6 +463,8 @@ module injection_arbiter_tb;
       fair_checked++;
     end
     fair_started[source] = 1'b1;
+    if (fair_waiting_from >= 0 && cycle - fair_waiting_from >= FAIR_SETTLE)
+      fair_turn(source);
     foreach (fair_sources[i]) begin
       int other = fair_sources[i];
       fair_granted_since[source][other] = 1'b0;
@@ -462,13 +473,51 @@ module injection_arbiter_tb;
     end
   endfunction
 
+  // While every watched source waits, each window of n consecutive grants on
+  // the VC holds each of the n sources exactly once.
+  function automatic void fair_turn(int source);
+    int n = fair_sources.size();
+    int times [SOURCES];
+    fair_rotation.push_back(source);
+    if (fair_rotation.size() > n)
+      void'(fair_rotation.pop_front());
+    if (fair_rotation.size() < n)
+      return;
+    fair_windows++;
+    foreach (times[s])
+      times[s] = 0;
+    foreach (fair_rotation[i])
+      times[fair_rotation[i]]++;
+    foreach (fair_sources[i])
+      if (times[fair_sources[i]] != 1 && !fair_window_reported) begin
+        string order = "";
+        foreach (fair_rotation[k])
+          order = {order, $sformatf(" %0d", fair_rotation[k])};
+        fair_window_reported = 1'b1;
+        model.fail($sformatf("source %0d granted %0d times in %0d consecutive grants on VC %0d with all %0d sources waiting (sources%s)",
+                             fair_sources[i], times[fair_sources[i]], n, fair_vc, n, order));
+      end
+  endfunction
+
   function automatic void fair_cycle();
+    bit all_waiting = 1'b1;
     if (fair_vc < 0)
       return;
     foreach (fair_sources[i])
-      if (model.pending[fair_sources[i]].size() == 0)
+      if (model.pending[fair_sources[i]].size() == 0) begin
+        all_waiting = 1'b0;
         for (int s = 0; s < SOURCES; s++)
           fair_idle_since[s][fair_sources[i]] = 1'b1;
+      end
+
+    // The rotation is judged only while no watched source is idle, and from
+    // FAIR_SETTLE cycles on, so that the last source's head has been scored
+    if (!all_waiting) begin
+      fair_waiting_from = -1;
+      fair_rotation.delete();
+    end else if (fair_waiting_from < 0) begin
+      fair_waiting_from = cycle;
+    end
   endfunction
 
   // ===========================================================================
@@ -2493,12 +2542,17 @@ module injection_arbiter_tb;
     int scarce_vc = 7;
     int dests [$];
     int waited = 0;
+    int rounds = 4;
+    bit background = 1'b1;
     for (int i = 0; i < 64; i++)
       dests.push_back(random_range(0, DESTINATIONS - 1));
+    foreach (sources[i])
+      if (sources[i] == generator_sources[0])
+        background = 1'b0;
     fair_start(scarce_vc, sources);
     vc_grants[1] = 0;
-    generator_on = 1'b1;
-    while (fair_checked < credits && waited < 40 * credits) begin
+    generator_on = background;
+    while ((fair_checked < credits || fair_windows < rounds * sources.size()) && waited < 40 * credits) begin
       foreach (sources[i])
         while (request_queue[sources[i]].size() < 2) begin
           request_t word = random_request(dests[random_range(0, 63)], 1'b0);
@@ -2513,24 +2567,35 @@ module injection_arbiter_tb;
     if (fair_checked < credits)
       model.fail($sformatf("%s: %0d turns on VC %0d checked in %0d cycles, expected %0d", what,
                            fair_checked, scarce_vc, waited, credits));
-    if (vc_grants[1] < waited / 4)
-      model.fail($sformatf("%s: source 0 granted %0d times on VC 1 in %0d cycles", what, vc_grants[1],
-                           waited));
+    if (fair_windows < rounds * sources.size())
+      model.fail($sformatf("%s: %0d windows of %0d grants on VC %0d judged in %0d cycles, expected %0d", what,
+                           fair_windows, sources.size(), scarce_vc, waited, rounds * sources.size()));
+    if (background && vc_grants[1] < waited / 4)
+      model.fail($sformatf("%s: source %0d granted %0d times on VC 1 in %0d cycles", what,
+                           generator_sources[0], vc_grants[1], waited));
     generator_on = 1'b0;
 
     // Remaining requests drain with every credit returned
-    while (!requests_idle() || model.credits_in_use(scarce_vc) > 0) begin
+    waited = 0;
+    while ((!requests_idle() || model.credits_in_use(scarce_vc) > 0) && waited < 200 * sources.size()) begin
       if (model.credits_in_use(scarce_vc) > 0)
         send_returns(scarce_vc);
       wait_cycles(16);
+      waited += 16;
     end
+    if (!requests_idle())
+      model.fail($sformatf("%s: requests still waiting on VC %0d after %0d cycles of returns", what,
+                           scarce_vc, waited));
     fair_vc = -1;
     wait_cycles(40);
   endtask
 
   task automatic test_vc_fairness();
-    int two [$];
-    int three [$];
+    int two [$]   = '{5, 6};
+    int three [$] = '{5, 6, 9};
+    int pair [$]  = '{9, 14};
+    int four [$]  = '{3, 9, 12, 14};
+    int every [$];
     auto_credit  = 1'b1;
     credit_delay = 2;
     auto_ack     = 1'b1;
@@ -2546,7 +2611,8 @@ module injection_arbiter_tb;
     write_settled(VC_CREDIT_ADDRESS + 4 * 7, 32'h0001);
     credit_manual[7] = 1'b1;
 
-    // Source 0 granted on VC 1 in every cycle that it can be
+    // Source 0 granted on VC 1 in every cycle that it can be, unless it
+    // waits on VC 7 itself
     fill_dest_pool(64);
     generator_sources.delete();
     generator_sources.push_back(0);
@@ -2555,13 +2621,13 @@ module injection_arbiter_tb;
     class_limit       = 1;
     feedback_percent  = 0;
 
-    two.push_back(5);
-    two.push_back(6);
     fairness_case(two, 34, "two sources");
-    three.push_back(5);
-    three.push_back(6);
-    three.push_back(9);
     fairness_case(three, 36, "three sources");
+    fairness_case(pair, 34, "sources 9 and 14");
+    fairness_case(four, 40, "sources 3, 9, 12 and 14");
+    for (int s = 0; s < SOURCES; s++)
+      every.push_back(s);
+    fairness_case(every, 96, "all sources");
 
     credit_manual[7] = 1'b0;
     minimum_grants = 500;

@@ -164,6 +164,7 @@ module injection_arbiter_tb;
 
   longint       last_grant_cycle [DESTINATIONS];
   int           vc_grants [VCS];
+  int           bank_grants [4];
 
   int           fair_vc;
   int           fair_sources [$];
@@ -411,6 +412,7 @@ module injection_arbiter_tb;
     link_record(word);
     last_grant_cycle[word.dest] = cycle;
     vc_grants[word.vc]++;
+    bank_grants[word.dest[1:0]]++;
     if (fair_vc >= 0 && int'(word.vc) == fair_vc)
       fair_grant(int'(word.source));
     if (auto_credit && !credit_manual[word.vc]) begin
@@ -2992,6 +2994,128 @@ module injection_arbiter_tb;
   endtask
 
   // ===========================================================================
+  // Run: acknowledges taking a bank from its requests
+  // ===========================================================================
+
+  localparam int ACK_TAKE = 13;
+
+  // Cycles from first to last in which the bank had no grant
+  task automatic bank_skips(int bank, longint first, longint last, output longint skips [$]);
+    int counted;
+    skips.delete();
+    while (cycle < first - 1)
+      @(cycle_done);
+    counted = bank_grants[bank];
+    while (cycle < last) begin
+      @(cycle_done);
+      if (bank_grants[bank] == counted)
+        skips.push_back(cycle);
+      counted = bank_grants[bank];
+    end
+  endtask
+
+  function automatic string cycle_list(longint cycles [$], longint origin);
+    string text = "";
+    foreach (cycles[i])
+      text = {text, $sformatf(" %0d", cycles[i] - origin)};
+    return text.len() > 0 ? text : " none";
+  endfunction
+
+  // Acknowledges of one packet each, for distinct destinations of the bank,
+  // sampled offsets[i] cycles after the first. With exact set, the bank must
+  // skip the grant ACK_TAKE cycles after each of them and in no other cycle,
+  // otherwise each must take the bank within ACK_TAKE cycles.
+  task automatic ack_take_case(int bank, int offsets [$], bit exact, string what);
+    int     keys [$];
+    bit     used [DESTINATIONS];
+    longint start;
+    longint expected [$];
+    longint skips [$];
+    bit     wrong;
+    string  bound;
+
+    foreach (used[d])
+      used[d] = 1'b0;
+    foreach (link_packets[key]) begin
+      int dest = key & 'h1FF;
+      if (dest % 4 == bank && !used[dest] && keys.size() < offsets.size()) begin
+        used[dest] = 1'b1;
+        keys.push_back(key);
+      end
+    end
+    if (keys.size() < offsets.size()) begin
+      model.fail($sformatf("%s: only %0d destinations of bank %0d hold packets", what, keys.size(), bank));
+      return;
+    end
+
+    start = cycle + 4;
+    foreach (offsets[i]) begin
+      send_ack(keys[i] & 'h1FF, (keys[i] >> 9) & 'hF, keys[i][13], 1, start + offsets[i]);
+      expected.push_back(start + offsets[i] + ACK_TAKE);
+    end
+    bank_skips(bank, cycle + 1, expected[$] + 8, skips);
+    $display("%s: acknowledges at%s, bank %0d skipped at%s", what, cycle_list(expected, start + ACK_TAKE),
+             bank, cycle_list(skips, start));
+
+    wrong = skips.size() < expected.size() || (exact && skips.size() != expected.size());
+    foreach (expected[i])
+      if (i < skips.size() && (exact ? skips[i] != expected[i] : skips[i] > expected[i]))
+        wrong = 1'b1;
+    bound = exact ? "exactly" : "no later than";
+    if (wrong)
+      model.fail($sformatf("%s: bank %0d skipped at%s after the first acknowledge, expected %s%s", what,
+                           bank, cycle_list(skips, start), bound, cycle_list(expected, start)));
+  endtask
+
+  task automatic test_ack_bank_take();
+    int     bank = 0;
+    longint skips [$];
+    write_settled(E2E_LIMIT_ADDRESS, 32'hFF);
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b0;
+
+    // Six sources backlogged to the bank's 128 destinations
+    dest_pool.delete();
+    for (int d = bank; d < DESTINATIONS; d += 4)
+      dest_pool.push_back(d);
+    generator_sources.delete();
+    for (int s = 2; s < 8; s++)
+      generator_sources.push_back(s);
+    generator_percent = 100;
+    ordered_percent   = 30;
+    class_limit       = 2;
+    feedback_percent  = 0;
+    generator_on      = 1'b1;
+    wait_cycles(60);
+    bank_skips(bank, cycle + 1, cycle + 40, skips);
+    if (skips.size() > 0)
+      model.fail($sformatf("bank %0d had no grant in%s of 40 cycles with no acknowledge", bank,
+                           cycle_list(skips, skips[0])));
+
+    // Fewer than three waiting
+    ack_take_case(bank, '{0}, 1'b1, "lone");
+    ack_take_case(bank, '{0, 1}, 1'b1, "pair");
+    ack_take_case(bank, '{0, 3}, 1'b1, "pair three apart");
+    ack_take_case(bank, '{0, 1, 3}, 1'b1, "spaced 0 1 3");
+    ack_take_case(bank, '{0, 2, 5}, 1'b1, "spaced 0 2 5");
+    ack_take_case(bank, '{0, 5, 10, 15}, 1'b1, "spaced by five");
+    ack_take_case(bank, '{0}, 1'b1, "lone again");
+
+    // Three waiting
+    ack_take_case(bank, '{0, 1, 2}, 1'b0, "three");
+    ack_take_case(bank, '{0, 1, 2, 4}, 1'b0, "three and one");
+
+    // Requests are granted before the link layer acknowledges every packet,
+    // because a stream of acknowledges to distinct destinations of the bank
+    // would hold it from them.
+    generator_on = 1'b0;
+    wait_requests(400, "acknowledge take");
+    minimum_grants = 200;
+    drain(3000, "acknowledge take");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -3049,6 +3173,8 @@ module injection_arbiter_tb;
     end
     for (int d = 0; d < DESTINATIONS; d++)
       last_grant_cycle[d] = -1;
+    for (int b = 0; b < 4; b++)
+      bank_grants[b] = 0;
     fair_vc           = -1;
     watch_dest        = -1;
     generator_on      = 1'b0;
@@ -3167,6 +3293,7 @@ module injection_arbiter_tb;
       "late_ack":          test_late_ack();
       "pool_resize":       test_pool_resize();
       "reset_edges":       test_reset_edges();
+      "ack_bank_take":     test_ack_bank_take();
       default:             model.fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -241,10 +241,10 @@ scored requests wait on one VC are granted on it in turns. While VC v has
 fewer than two credits available, a first scored request on v is passed over
 if another source whose last grant is older waits on v, so that a VC with one
 credit returned at a time serves each of n waiting sources once in every n
-credits. A request presented to
-an idle block is granted 9 cycles after the edge that samples it (the grant is
-on the pins after the ninth rising edge, counting the sampling edge as zero),
-and within 10 cycles when acknowledges arrive for its bank in every cycle.
+credits. A request presented to an idle block is granted 9 cycles after the
+edge that samples it (the grant is on the pins after the ninth rising edge,
+counting the sampling edge as zero), and within 10 cycles when acknowledges
+arrive for its bank in every cycle.
 
 Acknowledges
 ------------
@@ -262,7 +262,11 @@ Each destination-state bank serves one lane per cycle, a request or an
 acknowledge. Acknowledges wait in a four-entry queue, where those of one
 destination, path and ordered flag merge, and each takes a cycle in which
 neither request lane uses its bank. An acknowledge takes a bank from the
-requests only when it has waited 3 cycles or when three acknowledges wait.
+requests only when it has waited 3 cycles or when three acknowledges wait,
+and it takes it in the first cycle in which either holds. With requests to
+its bank in every cycle and fewer than three acknowledges waiting, the
+grants of requests to that bank therefore skip exactly one cycle, 13 cycles
+after the edge that samples the acknowledge.
 A stream of acknowledges that do not merge, one per cycle for one bank,
 therefore leaves that bank no cycle for requests, and requests to it wait
 until the stream pauses. The latency of 10 cycles with an acknowledge for the

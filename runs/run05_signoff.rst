@@ -85,7 +85,13 @@ No.    Mutation                                               Reading
                                                               inside the bounds that the bench checks
 =====  =====================================================  ===========================================
 
-Survivors 17 and 101 call for stronger tests.
+Survivors 17 and 101 called for stronger tests, which were added after the
+run. The fairness test now judges every window of n grants on the scarce VC
+with all 16 sources and with the pair 9 and 14 waiting (commit cf73ec2), and
+fails on survivor 17 and on the same bit stuck at 0. The test
+``ack_bank_take`` checks the exact cycle in which an acknowledge takes its
+bank (commit a1d921e) and fails on survivor 101. Both were run on mutated
+copies of the RTL, not through the sign-off command's own draw.
 
 Own checks
 ==========
@@ -111,7 +117,11 @@ What this run does not show
 ===========================
 
 The run used the working build folder, in which each stage had been rebuilt
-when its inputs changed, not ``make signoff`` from a clean checkout. The
+when its inputs changed. ``make signoff`` was then run in a fresh clone of
+commit ca76341 with an empty build folder, beside the lock folder: it
+rebuilt the block from synthesis to GDS, gave the same figures and
+``SIGNOFF PASS injection_arbiter: 29 passed`` (``record`` now compared with
+``runs/signoff.csv``), and every own check passed, in 39 minutes. The
 router's own report still lists 226 markers on the ports of the notch
 edges, where the sign-off command's checks report none.
 

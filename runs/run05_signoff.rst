@@ -90,8 +90,9 @@ run. The fairness test now judges every window of n grants on the scarce VC
 with all 16 sources and with the pair 9 and 14 waiting (commit cf73ec2), and
 fails on survivor 17 and on the same bit stuck at 0. The test
 ``ack_bank_take`` checks the exact cycle in which an acknowledge takes its
-bank (commit a1d921e) and fails on survivor 101. Both were run on mutated
-copies of the RTL, not through the sign-off command's own draw.
+bank (commit a1d921e) and fails on survivor 101. Both were shown on
+mutated copies of the RTL. The sign-off command's draw in CI on commit
+7a4e0bd then caught 28 of 30 and 19 of 20, leaving survivors 3, 10 and 100.
 
 Own checks
 ==========

@@ -177,6 +177,8 @@ module injection_arbiter_tb;
   int           fair_windows;
   bit           fair_window_reported;
 
+  longint       last_ack_cycle;
+
   int           watch_dest;
   int           watch_limit;
   longint       watch_from;
@@ -367,8 +369,10 @@ module injection_arbiter_tb;
       model.credit_return(int'(credit_vc[4:0]));
     if (credit_valid[1])
       model.credit_return(int'(credit_vc[9:5]));
-    if (ack_valid)
+    if (ack_valid) begin
       model.acknowledge(int'(ack_dest), int'(ack_path), ack_ordered, int'(ack_count));
+      last_ack_cycle = cycle;
+    end
     messages[0] = feedback_t'(feedback_data[23:0]);
     messages[1] = feedback_t'(feedback_data[47:24]);
     model.feedback_cycle(feedback_valid, messages);
@@ -3116,6 +3120,193 @@ module injection_arbiter_tb;
   endtask
 
   // ===========================================================================
+  // Run: an acknowledge and a request to one destination close together
+  // ===========================================================================
+
+  localparam int FORWARD_FIRST = -6;
+  localparam int FORWARD_LAST  = 10;
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_acks();
+    while (ack_queue.size() > 0)
+      @(cycle_done);
+  endtask
+
+  // One acknowledge for each path and ordered flag of the packets held at dest
+  task automatic ack_all(int dest);
+    foreach (link_packets[key])
+      if ((key & 'h1FF) == dest)
+        send_ack(dest, (key >> 9) & 'hF, key[13], link_packets[key].size(), cycle + 2);
+    wait_acks();
+  endtask
+
+  // Exactly the limit of two is granted from three requests of one source,
+  // and the third follows once both are acknowledged
+  task automatic expect_limit_free(int source, int dest, string what);
+    for (int n = 0; n < 3; n++)
+      send_request(source, random_request(dest, 1'b0), cycle + 2);
+    wait_cycles(40);
+    expect_waiting(source, 1, $sformatf("%s, three requests at a limit of two", what));
+    expect_granted(dest, 2, what);
+    ack_all(dest);
+    wait_source(source, 60, what);
+    ack_all(dest);
+    wait_cycles(20);
+  endtask
+
+  // X1 holds one credit of two. X2 and the acknowledge of X1 meet, and
+  // either order leaves exactly X2 in use, so one of X3 and X4 is granted.
+  task automatic forward_credit_case(int offset, int dest, int index);
+    int     first  = index % SOURCES;
+    int     second = (index + 5) % SOURCES;
+    int     third  = (index + 9) % SOURCES;
+    longint start;
+    string  what = $sformatf("credits, offset %0d, dest %0d", offset, dest);
+
+    send_request(first, random_request(dest, 1'b0), cycle + 2);
+    wait_source(first, 60, what);
+    expect_granted(dest, 1, what);
+
+    start = cycle + 10;
+    send_request(second, random_request(dest, 1'b0), start);
+    send_ack(dest, model.last_path[first], 1'b0, 1, start + offset);
+    wait_source(second, 80, what);
+    wait_acks();
+    wait_until(start + offset + STATE_DELAY + 2);
+    if (accepted_cycle[second] != start || last_ack_cycle != start + offset)
+      model.fail($sformatf("%s: request sampled at cycle %0d and acknowledge at %0d, expected %0d apart",
+                           what, accepted_cycle[second], last_ack_cycle, offset));
+    expect_granted(dest, 1, $sformatf("%s, after the meeting", what));
+
+    send_request(third, random_request(dest, 1'b0), cycle + 2);
+    send_request(third, random_request(dest, 1'b0), cycle + 3);
+    wait_cycles(40);
+    expect_waiting(third, 1, $sformatf("%s, two requests with one credit free", what));
+    expect_granted(dest, 2, $sformatf("%s, two requests with one credit free", what));
+
+    ack_all(dest);
+    wait_source(third, 60, what);
+    ack_all(dest);
+    wait_cycles(20);
+    expect_limit_free(first, dest, $sformatf("%s, counts back at zero", what));
+    read_ack_discards(0, what);
+  endtask
+
+  // P is outstanding on path p. Q would choose path q, and takes q if the
+  // acknowledge of P is served first, or p if Q is. R then has its own
+  // choice on path r and must still take Q's path, and T after both are
+  // acknowledged takes r.
+  task automatic forward_pin_case(int offset, int dest, int index);
+    int     first  = index % SOURCES;
+    int     second = (index + 5) % SOURCES;
+    int     third  = (index + 9) % SOURCES;
+    int     p = index % 8;
+    int     q = (index + 3) % 8;
+    int     r = (index + 5) % 8;
+    int     q_path;
+    int     order;
+    longint start;
+    string  what = $sformatf("pin, offset %0d, dest %0d", offset, dest);
+
+    send_flat_loads(dest, p, 0);
+    wait_feedback(6);
+    send_request(first, random_request(dest, 1'b1), cycle + 2);
+    wait_source(first, 60, what);
+    if (model.last_path[first] != p)
+      model.fail($sformatf("%s: P took path %0d, expected path %0d of load zero", what,
+                           model.last_path[first], p));
+    expect_counts(dest, 1, $sformatf("%s, P outstanding", what));
+
+    // Q's own choice is q
+    send_flat_loads(dest, q, 0);
+    wait_feedback(6);
+    start = cycle + 10;
+    send_request(second, random_request(dest, 1'b1), start);
+    send_ack(dest, model.last_path[first], 1'b1, 1, start + offset);
+    wait_source(second, 80, what);
+    wait_acks();
+    wait_until(start + offset + STATE_DELAY + 2);
+    if (accepted_cycle[second] != start || last_ack_cycle != start + offset)
+      model.fail($sformatf("%s: request sampled at cycle %0d and acknowledge at %0d, expected %0d apart",
+                           what, accepted_cycle[second], last_ack_cycle, offset));
+    q_path = model.last_path[second];
+    order  = model.ack_order(last_ack_cycle, accepted_cycle[second]);
+    $display("%s: Q took path %0d (pin %0d, own choice %0d), %s", what, q_path, p, q,
+             order > 0 ? "acknowledge first" : order < 0 ? "request first" : "order open");
+    if (order > 0 && q_path != q)
+      model.fail($sformatf("%s: Q after the acknowledge of P took path %0d, expected its own choice %0d",
+                           what, q_path, q));
+    else if (order < 0 && q_path != p)
+      model.fail($sformatf("%s: Q ahead of the acknowledge of P took path %0d, expected pinned path %0d",
+                           what, q_path, p));
+    else if (q_path != p && q_path != q)
+      model.fail($sformatf("%s: Q took path %0d, expected pinned path %0d or its own choice %0d",
+                           what, q_path, p, q));
+    expect_counts(dest, 1, $sformatf("%s, Q outstanding", what));
+
+    // R is pinned to Q's path
+    send_flat_loads(dest, r, 0);
+    wait_feedback(6);
+    send_request(third, random_request(dest, 1'b1), cycle + 2);
+    wait_source(third, 60, what);
+    if (model.last_path[third] != q_path)
+      model.fail($sformatf("%s: R took path %0d with Q outstanding on path %0d", what,
+                           model.last_path[third], q_path));
+    expect_counts(dest, 2, $sformatf("%s, Q and R outstanding", what));
+
+    // T after both are acknowledged takes its own choice
+    ack_all(dest);
+    wait_cycles(20);
+    send_request(first, random_request(dest, 1'b1), cycle + 2);
+    wait_source(first, 60, what);
+    if (model.last_path[first] != r)
+      model.fail($sformatf("%s: T took path %0d after Q and R were acknowledged, expected its own choice %0d",
+                           what, model.last_path[first], r));
+    ack_all(dest);
+    wait_cycles(20);
+    read_ack_discards(0, what);
+  endtask
+
+  task automatic test_ack_forwarding();
+    int index = 0;
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b0;
+    write_settled(E2E_LIMIT_ADDRESS, 32'h2);
+
+    // A fresh destination for every case, banks in turn
+    for (int offset = FORWARD_FIRST; offset <= FORWARD_LAST; offset++) begin
+      forward_credit_case(offset, 4 * (8 + index) + index % 4, index);
+      index++;
+    end
+
+    // Core reset between the parts, so that requests left waiting by a
+    // failed credit case cannot delay the pin cases
+    core_reset_assert();
+    for (int s = 0; s < SOURCES; s++)
+      request_queue[s].delete();
+    ack_queue.delete();
+    wait_cycles(8);
+    core_reset_release();
+    wait_ready("acknowledge forwarding");
+    write_settled(E2E_LIMIT_ADDRESS, 32'h2);
+
+    index = 0;
+    for (int offset = FORWARD_FIRST; offset <= FORWARD_LAST; offset++) begin
+      forward_pin_case(offset, 4 * (40 + index) + (index + 1) % 4, index);
+      index++;
+    end
+
+    write_settled(E2E_LIMIT_ADDRESS, OPEN_LIMIT);
+    minimum_grants = 180;
+    drain(1000, "acknowledge forwarding");
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -3294,6 +3485,7 @@ module injection_arbiter_tb;
       "pool_resize":       test_pool_resize();
       "reset_edges":       test_reset_edges();
       "ack_bank_take":     test_ack_bank_take();
+      "ack_forwarding":    test_ack_forwarding();
       default:             model.fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -28,6 +28,11 @@ package reference_model_pkg;
   localparam int STARVATION_LIMIT = 200;
   localparam int MESSAGE_LIMIT    = 40;
 
+  // Pick slot of a request or an acknowledge whose bank is otherwise idle,
+  // in cycles after the edge that samples it
+  localparam int REQUEST_PICK = 2;
+  localparam int ACK_PICK     = 2;
+
   // A credit return acts at the core edge two cycles after the edge that
   // samples it. The grant counted at that edge reaches the pins one cycle
   // later, so returns and grants are put in the core's order, not the pins'.
@@ -1000,6 +1005,20 @@ package reference_model_pkg;
         if (ordered_count[dest] == 0)
           ordered_release[dest] = now;
       end
+    endfunction
+
+    // Which of an acknowledge and a request to one destination reaches the
+    // destination state first, with no other traffic on their bank: 1 for
+    // the acknowledge, -1 for the request, and 0 where both want one pick
+    // slot, whose order the interface leaves open.
+    function int ack_order(longint ack_cycle, longint request_cycle);
+      longint ack_slot     = ack_cycle + ACK_PICK;
+      longint request_slot = request_cycle + REQUEST_PICK;
+      if (ack_slot < request_slot)
+        return 1;
+      if (ack_slot > request_slot)
+        return -1;
+      return 0;
     endfunction
 
     function int recently_acknowledged(int dest);

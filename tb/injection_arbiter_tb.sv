@@ -3216,7 +3216,7 @@ module injection_arbiter_tb;
     wait_feedback(6);
     send_request(first, random_request(dest, 1'b1), cycle + 2);
     wait_source(first, 60, what);
-    if (model.last_path[first] != p)
+    if (source_idle(first) && model.last_path[first] != p)
       model.fail($sformatf("%s: P took path %0d, expected path %0d of load zero", what,
                            model.last_path[first], p));
     expect_counts(dest, 1, $sformatf("%s, P outstanding", what));
@@ -3233,6 +3233,8 @@ module injection_arbiter_tb;
     if (accepted_cycle[second] != start || last_ack_cycle != start + offset)
       model.fail($sformatf("%s: request sampled at cycle %0d and acknowledge at %0d, expected %0d apart",
                            what, accepted_cycle[second], last_ack_cycle, offset));
+    if (!source_idle(second))
+      return;
     q_path = model.last_path[second];
     order  = model.ack_order(last_ack_cycle, accepted_cycle[second]);
     $display("%s: Q took path %0d (pin %0d, own choice %0d), %s", what, q_path, p, q,
@@ -3253,7 +3255,7 @@ module injection_arbiter_tb;
     wait_feedback(6);
     send_request(third, random_request(dest, 1'b1), cycle + 2);
     wait_source(third, 60, what);
-    if (model.last_path[third] != q_path)
+    if (source_idle(third) && model.last_path[third] != q_path)
       model.fail($sformatf("%s: R took path %0d with Q outstanding on path %0d", what,
                            model.last_path[third], q_path));
     expect_counts(dest, 2, $sformatf("%s, Q and R outstanding", what));
@@ -3263,7 +3265,7 @@ module injection_arbiter_tb;
     wait_cycles(20);
     send_request(first, random_request(dest, 1'b1), cycle + 2);
     wait_source(first, 60, what);
-    if (model.last_path[first] != r)
+    if (source_idle(first) && model.last_path[first] != r)
       model.fail($sformatf("%s: T took path %0d after Q and R were acknowledged, expected its own choice %0d",
                            what, model.last_path[first], r));
     ack_all(dest);

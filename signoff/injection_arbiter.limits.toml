@@ -87,3 +87,9 @@ min = 1.9
 [[goal]]
 figure = "bench_request_to_grant_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: the bounding box of the L-shaped die
+# (179.82 x 112.32 um) sized for 50% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 20200

@@ -163,17 +163,38 @@ foreach gap $gaps {
 lassign $middle_gap gap_low gap_high
 place_group {rst_n clk aclk aresetn} M5 south [expr {$gap_low + 0.4}] [expr {$gap_high - 0.4}]
 
-# Scan inputs and test controls in the west strip
-place_group [concat [port_bits scan_in 12] scan_en test_mode] M5 south {*}$west_strip
+# Room for scan pins at both ends of every strip and channel
+# Flops crowd the west of the die, so where a chain starts and ends is known
+# only once they are placed. The scan chains then move each scan pin to the
+# free track nearest its chain's end, so every stretch keeps room at both ends
+# and its own group between. The scan pins stand in that room until then, in
+# the order of their chains from west to east.
+set pin_spans [concat [list $west_strip] $channels [list $east_strip]]
+set scan_room 1.6
+set scan_slots {}
+foreach span $pin_spans {
+  lassign $span low high
+  lappend scan_slots [list [expr {$low + 0.2}] [expr {$low + $scan_room - 0.2}]] \
+                     [list [expr {$high - $scan_room + 0.2}] [expr {$high - 0.2}]]
+}
+foreach slot $scan_slots chain [lsearch -all $scan_slots *] {
+  place_group [list scan_in\[$chain\] scan_out\[$chain\]] M5 south {*}$slot
+}
+
+proc group_stretch {index} {
+  upvar pin_spans pin_spans scan_room scan_room
+  lassign [lindex $pin_spans $index] low high
+  return [list [expr {$low + $scan_room}] [expr {$high - $scan_room}]]
+}
+
+# Test controls in the west strip
+place_group {scan_en test_mode} M5 south {*}[group_stretch 0]
 
 # One feedback message in each of the first two channels
 place_group [concat feedback_valid\[0\] [lrange [port_bits feedback_data 48] 0 23]] \
-  M5 south {*}[lindex $channels 0]
+  M5 south {*}[group_stretch 1]
 place_group [concat feedback_valid\[1\] [lrange [port_bits feedback_data 48] 24 47]] \
-  M5 south {*}[lindex $channels 1]
-
-# Scan outputs in the third channel
-place_group [port_bits scan_out 12] M5 south {*}[lindex $channels 2]
+  M5 south {*}[group_stretch 2]
 
 # Configuration interface: write channels in the fourth channel, read
 # channels in the east strip beside the AXI slave
@@ -181,11 +202,11 @@ place_group [concat \
   s_axi_awvalid s_axi_awready [port_bits s_axi_awaddr 12] \
   s_axi_wvalid s_axi_wready [port_bits s_axi_wdata 32] [port_bits s_axi_wstrb 4] \
   s_axi_bvalid s_axi_bready [port_bits s_axi_bresp 2]] \
-  M5 south {*}[lindex $channels 3]
+  M5 south {*}[group_stretch 4]
 place_group [concat \
   s_axi_arvalid s_axi_arready [port_bits s_axi_araddr 12] \
   s_axi_rvalid s_axi_rready [port_bits s_axi_rdata 32] [port_bits s_axi_rresp 2]] \
-  M5 south {*}$east_strip
+  M5 south {*}[group_stretch 5]
 
 # -----------------------------------------------------------------------------
 # Pin order for the top level
@@ -210,3 +231,78 @@ foreach row $pin_order {
   puts $order_file [join $row ,]
 }
 close $order_file
+
+# -----------------------------------------------------------------------------
+# Notch obstruction clear of the notch pins
+# -----------------------------------------------------------------------------
+
+# The floorplan blocks every layer over the notch, and that obstruction abuts
+# the ends of the notch pins, so the router reported a short and an
+# end-of-line spacing error on each of them. Nothing of the block lies in the
+# notch, and the top connects these pins there, so the obstruction on the pin
+# layers is kept clear of each pin end and of its sides. The router spaces an
+# obstruction as wide metal, 72 nm from a minimum-width wire, so the clearance
+# is two M4 and M5 pitches.
+set notch_clearance 0.096
+set notch_box [list [expr {round($step_x * $dbu)}] [expr {round($step_y * $dbu)}] \
+                    [$die_box xMax] [$die_box yMax]]
+array unset pockets
+foreach row $pin_order {
+  lassign $row name edge layer_name
+  if {$edge ni {notch_x notch_y}} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set clearance [expr {round($notch_clearance * $dbu)}]
+  if {$edge eq "notch_x"} {
+    lappend pockets($layer_name) [list x [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+  } else {
+    lappend pockets($layer_name) [list y [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+  }
+}
+
+set reshaped 0
+foreach layer_name [array names pockets] {
+  set layer [$tech findLayer $layer_name]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer || \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $notch_box} {
+      continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    lassign $notch_box x1 y1 x2 y2
+    set clearance [expr {round($notch_clearance * $dbu)}]
+    set axis [lindex $pockets($layer_name) 0 0]
+
+    # Body of the notch behind the pockets, then the strip between them
+    if {$axis eq "x"} {
+      odb::dbObstruction_create $block $layer [expr {$x1 + $clearance}] $y1 $x2 $y2
+      set from $y1
+      foreach pocket [lsort -integer -index 1 $pockets($layer_name)] {
+        lassign $pocket axis low high
+        if {$low > $from} {
+          odb::dbObstruction_create $block $layer $x1 $from [expr {$x1 + $clearance}] $low
+        }
+        set from $high
+      }
+      odb::dbObstruction_create $block $layer $x1 $from [expr {$x1 + $clearance}] $y2
+    } else {
+      odb::dbObstruction_create $block $layer $x1 [expr {$y1 + $clearance}] $x2 $y2
+      set from $x1
+      foreach pocket [lsort -integer -index 1 $pockets($layer_name)] {
+        lassign $pocket axis low high
+        if {$low > $from} {
+          odb::dbObstruction_create $block $layer $from $y1 $low [expr {$y1 + $clearance}]
+        }
+        set from $high
+      }
+      odb::dbObstruction_create $block $layer $from $y1 $x2 [expr {$y1 + $clearance}]
+    }
+    incr reshaped
+  }
+}
+if {$reshaped != [llength [array names pockets]]} {
+  error "found $reshaped notch obstructions on the pin layers [array names pockets], expected one each"
+}
+puts "Notch obstruction cleared in front of the notch pins on [join [lsort [array names pockets]] {, }]"

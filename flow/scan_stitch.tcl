@@ -250,6 +250,118 @@ for {set column 0} {$column < $chain_count} {incr column} {
 }
 
 # -----------------------------------------------------------------------------
+# Scan pins at the chain ends
+# -----------------------------------------------------------------------------
+
+# Flops crowd the west of the die, so a column's foot is known only now. Each
+# scan_in moves to the free south-edge track nearest its chain's first flop,
+# and each scan_out to the one nearest its last flop. South pins stand only
+# where no memory lies above them, and keep clear of the pins already there.
+set tech        [$db getTech]
+set pin_layer   [$tech findLayer M5]
+set pin_spacing [expr {round(0.288 * $dbu)}]
+set pin_half    [expr {round(0.12 * $dbu)}]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+
+set core      [$block getCoreArea]
+# The memories' row halo of 1.08 um, and 0.5 um more as in the pin script
+set halo      [expr {round(1.58 * $dbu)}]
+set allowed   [list [list [expr {[$core xMin] + round(2.0 * $dbu)}] [expr {[$core xMax] - round(2.0 * $dbu)}]]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set low  [expr {[[$inst getBBox] xMin] - $halo}]
+  set high [expr {[[$inst getBBox] xMax] + $halo}]
+  set pieces {}
+  foreach stretch $allowed {
+    lassign $stretch from to
+    if {$high <= $from || $low >= $to} {
+      lappend pieces $stretch
+      continue
+    }
+    if {$low > $from} {
+      lappend pieces [list $from $low]
+    }
+    if {$high < $to} {
+      lappend pieces [list $high $to]
+    }
+  }
+  set allowed $pieces
+}
+
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box yMin] == 0} {
+    lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+
+proc free_track {target} {
+  upvar allowed allowed taken taken pin_spacing pin_spacing
+  upvar track_origin track_origin track_count track_count track_step track_step
+  set center [expr {round(double($target - $track_origin) / $track_step)}]
+  for {set offset 0} {$offset < $track_count} {incr offset} {
+    foreach track [list [expr {$center - $offset}] [expr {$center + $offset}]] {
+      set x [expr {$track_origin + $track * $track_step}]
+      set inside 0
+      foreach stretch $allowed {
+        if {$x >= [lindex $stretch 0] && $x <= [lindex $stretch 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $x) < $pin_spacing} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $x
+      }
+    }
+  }
+  error "no free south-edge track for a scan pin near [expr {double($target) / [[ord::get_db_block] getDbUnitsPerMicron]}] um"
+}
+
+array unset scan_pin_x
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set ends [list scan_in [lindex $chain_flops($chain) 0] scan_out [lindex $chain_flops($chain) end]]
+  foreach {port flop} $ends {
+    set x [free_track [lindex [$flop getLocation] 0]]
+    lappend taken $x
+    set scan_pin_x(${port}\[$chain\]) [expr {double($x) / $dbu}]
+    place_pin -pin_name "${port}\[$chain\]" -layer M5 \
+      -location [list [expr {double($x) / $dbu}] [expr {double($pin_half) / $dbu}]] \
+      -pin_size [list 0.024 [expr {2.0 * $pin_half / $dbu}]]
+  }
+}
+
+# The pin order file gets the new places.
+set order_path [file join $::env(RESULTS_DIR) pin_order.csv]
+set stream [open $order_path]
+set order_rows [split [string trimright [read $stream] "\n"] "\n"]
+close $stream
+set stream [open $order_path w]
+foreach row $order_rows {
+  set fields [split $row ,]
+  set port [lindex $fields 0]
+  if {[info exists scan_pin_x($port)]} {
+    lset fields 3 [format %.3f $scan_pin_x($port)]
+  }
+  puts $stream [join $fields ,]
+}
+close $stream
+
+# -----------------------------------------------------------------------------
 # Stitching
 # -----------------------------------------------------------------------------
 

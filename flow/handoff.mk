@@ -2,19 +2,35 @@
 # handoff.mk    Hand-off views of the routed block and their check
 # =============================================================================
 
-HANDOFF_DIR      := build/handoff
-HANDOFF_WORK     := build/handoff_work
-HANDOFF_STEM     := $(HANDOFF_DIR)/$(DESIGN_TOP)
-HANDOFF_CORNERS  := ss tt ff
-HANDOFF_MODES    := func shift
-HANDOFF_DATABASE := $(FLOW_RESULTS)/6_final.odb
-HANDOFF_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
-HANDOFF_SDC      := $(HANDOFF_WORK)/func_views.sdc
+HANDOFF_DIR          := build/handoff
+HANDOFF_WORK         := build/handoff_work
+HANDOFF_STEM         := $(HANDOFF_DIR)/$(DESIGN_TOP)
+HANDOFF_CORNERS      := ss tt ff
+HANDOFF_MODES        := func shift
+HANDOFF_RAILS        := VDD VSS
+HANDOFF_SETUP_CORNER := ss
+HANDOFF_HOLD_CORNER  := ff
+HANDOFF_POWER_CORNER := ss
+HANDOFF_POWER_MODE   := func
+HANDOFF_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_SDC          := $(HANDOFF_WORK)/func_views.sdc
 
-HANDOFF_VIEWS := $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v \
+# Routed database, GDS and DEF that every view is written from
+HANDOFF_SOURCE       := $(FLOW_RESULTS)/6_final
+HANDOFF_DATABASE     := $(HANDOFF_SOURCE).odb
+HANDOFF_GDS          := $(HANDOFF_SOURCE).gds
+HANDOFF_DEF          := $(HANDOFF_SOURCE).def
+
+HANDOFF_TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES), \
+                            $(HANDOFF_STEM)_$(mode)_setup_$(HANDOFF_SETUP_CORNER).rpt \
+                            $(HANDOFF_STEM)_$(mode)_hold_$(HANDOFF_HOLD_CORNER).rpt)
+HANDOFF_IR_REPORTS     := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_STEM)_ir_$(rail).rpt $(HANDOFF_STEM)_ir_$(rail).png)
+
+HANDOFF_VIEWS := $(HANDOFF_STEM).odb $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib $(HANDOFF_STEM)_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_STEM)_$(mode).sdc) \
-                 $(HANDOFF_STEM)_pin_order.csv
+                 $(HANDOFF_STEM)_pin_order.csv $(HANDOFF_DIR)/derive_stack.py \
+                 $(HANDOFF_TIMING_REPORTS) $(HANDOFF_IR_REPORTS)
 
 .PHONY: handoff handoff-check handoff-check-fault
 
@@ -26,28 +42,32 @@ handoff: $(HANDOFF_VIEWS)
 # run one at a time.
 .NOTPARALLEL: handoff
 
-# A session of the layout tool: $(1) the session, $(2) its log, $(3) its
+# A session of the layout tool: $(1) its script, $(2) its log, $(3) its
 # outputs, $(4) its own settings
 define handoff_session
 	@test -n "$(PNR_RUN)" || { echo "$@: PNR_RUN, the call of the layout tool, is not set"; exit 1; }
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	rm -f $(3)
-	HANDOFF_SESSION=$(1) HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_THREADS=$(TOOL_THREADS) $(4) \
-	  $(PNR_RUN) flow/handoff_views.tcl > $(2) 2>&1 || \
+	HANDOFF_DATABASE=$(HANDOFF_DATABASE) HANDOFF_THREADS=$(TOOL_THREADS) HANDOFF_WORK=$(HANDOFF_WORK) $(4) \
+	  $(PNR_RUN) $(1) > $(2) 2>&1 || \
 	  { tail -30 $(2); rm -f $(3); echo "$@: the layout tool failed (log $(2))"; exit 1; }
 endef
 
 # -----------------------------------------------------------------------------
-# Layout, abstract and netlist
+# Database, layout, abstract and netlist
 # -----------------------------------------------------------------------------
 
-$(HANDOFF_STEM).gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF_STEM).odb: $(HANDOFF_DATABASE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_STEM).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_STEM).lef $(HANDOFF_STEM).v &: $(HANDOFF_DATABASE) flow/handoff_views.tcl
-	$(call handoff_session,abstract,$(HANDOFF_WORK)/abstract.log,$(HANDOFF_STEM).lef $(HANDOFF_STEM).v, \
-	  HANDOFF_LEF=$(HANDOFF_STEM).lef HANDOFF_NETLIST=$(HANDOFF_STEM).v)
+	$(call handoff_session,flow/handoff_views.tcl,$(HANDOFF_WORK)/abstract.log,$(HANDOFF_STEM).lef $(HANDOFF_STEM).v, \
+	  HANDOFF_SESSION=abstract HANDOFF_LEF=$(HANDOFF_STEM).lef HANDOFF_NETLIST=$(HANDOFF_STEM).v)
 
 # -----------------------------------------------------------------------------
 # Parasitics and timing views per corner
@@ -79,32 +99,94 @@ $(HANDOFF_SDC): constraints/func.sdc
 # gets the slow corner's clock-to-output.
 $(HANDOFF_STEM)_%.lib $(HANDOFF_STEM)_%.spef: $(HANDOFF_DATABASE) $(HANDOFF_SDC) flow/handoff_views.tcl
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "$@: no libraries for corner $*"; exit 1; }
-	$(call handoff_session,timing,$(HANDOFF_WORK)/timing_$*.log,$(HANDOFF_STEM)_$*.lib $(HANDOFF_STEM)_$*.spef, \
-	  HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SDC=$(HANDOFF_SDC) \
+	$(call handoff_session,flow/handoff_views.tcl,$(HANDOFF_WORK)/timing_$*.log,$(HANDOFF_STEM)_$*.lib $(HANDOFF_STEM)_$*.spef, \
+	  HANDOFF_SESSION=timing HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SDC=$(HANDOFF_SDC) \
 	  HANDOFF_LIBERTY=$(HANDOFF_STEM)_$*.lib HANDOFF_SPEF=$(HANDOFF_STEM)_$*.spef)
 
 # -----------------------------------------------------------------------------
-# Constraints and pin order
+# Constraints and timing reports per mode
 # -----------------------------------------------------------------------------
 
-$(HANDOFF_STEM)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The project's constraints are read in a session of one corner, as sign-off
+# reads them: setup at the slow corner, hold at the fast one. Each session
+# writes its report and its side of the mode's port delays.
+handoff_constraints = $(call handoff_session,flow/handoff_constraints.tcl,$(HANDOFF_WORK)/constraints_$(1)_$(2).log, \
+  $(HANDOFF_WORK)/$(1)_$(2).sdc $(HANDOFF_STEM)_$(1)_$(2)_$(3).rpt, \
+  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_SPEF=$(HANDOFF_STEM)_$(3).spef HANDOFF_CONSTRAINTS=constraints/$(1).sdc \
+  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(3) HANDOFF_HOLD_CORNER=$(HANDOFF_HOLD_CORNER) HANDOFF_SIDE=$(4) \
+  HANDOFF_PART=$(HANDOFF_WORK)/$(1)_$(2).sdc HANDOFF_REPORT=$(HANDOFF_STEM)_$(1)_$(2)_$(3).rpt)
+
+$(HANDOFF_WORK)/%_setup.sdc $(HANDOFF_STEM)_%_setup_$(HANDOFF_SETUP_CORNER).rpt: \
+    $(HANDOFF_DATABASE) $(HANDOFF_STEM)_$(HANDOFF_SETUP_CORNER).spef constraints/%.sdc flow/handoff_constraints.tcl
+	$(call handoff_constraints,$*,setup,$(HANDOFF_SETUP_CORNER),max)
+
+$(HANDOFF_WORK)/%_hold.sdc $(HANDOFF_STEM)_%_hold_$(HANDOFF_HOLD_CORNER).rpt: \
+    $(HANDOFF_DATABASE) $(HANDOFF_STEM)_$(HANDOFF_HOLD_CORNER).spef constraints/%.sdc flow/handoff_constraints.tcl
+	$(call handoff_constraints,$*,hold,$(HANDOFF_HOLD_CORNER),min)
+
+$(HANDOFF_STEM)_%.sdc: $(HANDOFF_WORK)/%_setup.sdc $(HANDOFF_WORK)/%_hold.sdc
+	cat $^ > $@
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_setup.sdc $(HANDOFF_WORK)/$(mode)_hold.sdc)
+
+# -----------------------------------------------------------------------------
+# Pin order and stack script
+# -----------------------------------------------------------------------------
 
 $(HANDOFF_STEM)_pin_order.csv: $(FLOW_RESULTS)/pin_order.csv
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF_DIR)/derive_stack.py: platform/derive_stack.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# IR drop per rail
+# -----------------------------------------------------------------------------
+
+# Feed points, memory power and supply as the sign-off configuration gives them
+HANDOFF_POWER_SETTINGS := $(HANDOFF_WORK)/power_settings.tcl
+HANDOFF_POWER_LIBERTY   = $(firstword $(HANDOFF_LIBS_$(HANDOFF_POWER_CORNER)))
+
+$(HANDOFF_POWER_SETTINGS): $(SIGNOFF_CFG) $(wildcard signoff/*.toml) scripts/handoff_ir.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_ir.py settings --config $(SIGNOFF_CFG) --corner $(HANDOFF_POWER_CORNER) \
+	  --mode $(HANDOFF_POWER_MODE) --rails $(HANDOFF_RAILS) --liberty $(HANDOFF_POWER_LIBERTY) --out $@
+
+HANDOFF_IR_FILES := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_WORK)/ir_$(rail).txt $(HANDOFF_WORK)/ir_$(rail).csv)
+
+$(HANDOFF_IR_FILES) &: $(HANDOFF_DATABASE) $(HANDOFF_STEM)_$(HANDOFF_POWER_CORNER).spef $(HANDOFF_POWER_SETTINGS) \
+    constraints/$(HANDOFF_POWER_MODE).sdc flow/handoff_power.tcl
+	$(call handoff_session,flow/handoff_power.tcl,$(HANDOFF_WORK)/power.log,$(HANDOFF_IR_FILES), \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_POWER_CORNER))" HANDOFF_SPEF=$(HANDOFF_STEM)_$(HANDOFF_POWER_CORNER).spef \
+	  HANDOFF_CONSTRAINTS=constraints/$(HANDOFF_POWER_MODE).sdc HANDOFF_POWER_SETTINGS=$(HANDOFF_POWER_SETTINGS) \
+	  HANDOFF_RAILS="$(HANDOFF_RAILS)")
+
+$(HANDOFF_STEM)_ir_%.rpt $(HANDOFF_STEM)_ir_%.png: $(HANDOFF_WORK)/ir_%.txt $(HANDOFF_WORK)/ir_%.csv $(HANDOFF_DEF) scripts/handoff_ir.py
+	$(PYTHON) scripts/handoff_ir.py report --rail $* --top $(DESIGN_TOP) --corner $(HANDOFF_POWER_CORNER) \
+	  --mode $(HANDOFF_POWER_MODE) --config $(SIGNOFF_CFG) --database $(HANDOFF_DATABASE) --def $(HANDOFF_DEF) \
+	  --summary $(HANDOFF_WORK)/ir_$*.txt --voltages $(HANDOFF_WORK)/ir_$*.csv --sources $(HANDOFF_WORK)/sources_$*.csv \
+	  --liberty $(HANDOFF_POWER_LIBERTY) --report $(HANDOFF_STEM)_ir_$*.rpt --picture $(HANDOFF_STEM)_ir_$*.png
 
 # -----------------------------------------------------------------------------
 # Check of the views
 # -----------------------------------------------------------------------------
 
 # The routed DEF gives the outline only, and is read without a rule, so that
-# the check runs no stage of the flow either.
+# the check runs no stage of the flow either. The constraints are read in
+# sessions of the layout tool's timer on the hand-off netlist.
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl rtl/$(DESIGN_TOP).sv \
-                  --def $(FLOW_RESULTS)/6_final.def --constraints constraints \
-                  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+                  --def $(HANDOFF_DEF) --database $(HANDOFF_DATABASE) --constraints constraints \
+                  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --rails $(HANDOFF_RAILS) \
+                  --signoff-config $(SIGNOFF_CFG) --stack-script platform/derive_stack.py \
+                  --setup-corner $(HANDOFF_SETUP_CORNER) --hold-corner $(HANDOFF_HOLD_CORNER) \
+                  --setup-libraries $(HANDOFF_LIBS_$(HANDOFF_SETUP_CORNER)) \
+                  --hold-libraries $(HANDOFF_LIBS_$(HANDOFF_HOLD_CORNER)) \
+                  --timing-tool "$(PNR_RUN)" --sdc-script scripts/check_handoff_sdc.tcl \
+                  --threads $(TOOL_THREADS) --work $(HANDOFF_WORK)/check
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
+COMMA         := ,
 
 handoff-check: handoff
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR)
@@ -123,12 +205,34 @@ define handoff_fault
 	  { cat $(HANDOFF_FAULT)/$(1).log; echo "$@: case $(1) failed, but not on '$(3)'"; exit 1; }
 endef
 
-# The SS Liberty without one output pin, and an FF view with the slow
-# clock-to-output (the SS view itself)
+# Each case replaces one view with a bad one:
+#   pin_removed      the SS Liberty without one output pin
+#   fast_as_slow     an FF view with the slow clock-to-output (the SS view itself)
+#   database_cut     a routed database cut short
+#   supply_pin_gone  a LEF whose VDD pin has lost the strap of four feed points
+#   sdc_project      the project's functional SDC, which sources the helper
+#   stack_edited     a stack script that differs from the project's
+#   report_cut       a setup report without its summary
+#   ir_picture_cut   a drop map cut short
 handoff-check-fault: handoff
 	$(call handoff_fault,pin_removed,rm $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib && \
 	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
 	  > $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib,FAIL  Liberty ss pins: 1 missing (grant0_valid))
 	$(call handoff_fault,fast_as_slow,ln -sfn $(abspath $(HANDOFF_STEM))_ss.lib \
 	  $(HANDOFF_FAULT)/fast_as_slow/$(DESIGN_TOP)_ff.lib,FAIL  clock-to-output: [1-9][0-9]* of)
-	@echo "$@: both cases failed as they must"
+	$(call handoff_fault,database_cut,rm $(HANDOFF_FAULT)/database_cut/$(DESIGN_TOP).odb && \
+	  head -c 1000000 $(HANDOFF_DATABASE) > $(HANDOFF_FAULT)/database_cut/$(DESIGN_TOP).odb,FAIL  routed database: differs from)
+	$(call handoff_fault,supply_pin_gone,rm $(HANDOFF_FAULT)/supply_pin_gone/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_strap_removed.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/supply_pin_gone/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 4 of 16 VDD feed points on no M7 shape of its pin)
+	$(call handoff_fault,sdc_project,ln -sfn $(abspath constraints/func.sdc) \
+	  $(HANDOFF_FAULT)/sdc_project/$(DESIGN_TOP)_func.sdc,FAIL  SDC func standard: .*source)
+	$(call handoff_fault,stack_edited,rm $(HANDOFF_FAULT)/stack_edited/derive_stack.py && \
+	  sed 's/--top-layer/--top-metal/' platform/derive_stack.py \
+	  > $(HANDOFF_FAULT)/stack_edited/derive_stack.py,FAIL  stack script: differs from platform/derive_stack.py)
+	$(call handoff_fault,report_cut,rm $(HANDOFF_FAULT)/report_cut/$(DESIGN_TOP)_func_setup_$(HANDOFF_SETUP_CORNER).rpt && \
+	  sed '/^==== Summary/$(COMMA)/^$$/d' $(HANDOFF_STEM)_func_setup_$(HANDOFF_SETUP_CORNER).rpt \
+	  > $(HANDOFF_FAULT)/report_cut/$(DESIGN_TOP)_func_setup_$(HANDOFF_SETUP_CORNER).rpt,FAIL  timing func setup $(HANDOFF_SETUP_CORNER): no summary)
+	$(call handoff_fault,ir_picture_cut,rm $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png && \
+	  head -c 2000 $(HANDOFF_STEM)_ir_VDD.png > $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png,FAIL  IR VDD picture: can't be read)
+	@echo "$@: all eight cases failed as they must"

@@ -1,19 +1,46 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_handoff.py    Hand-off views against the top's ports
+# check_handoff.py    Hand-off views against the RTL, outline and constraints
 # =============================================================================
 
 import argparse
 import filecmp
 import os
 import re
+import shlex
+import struct
+import subprocess
 import sys
+import tomllib
+import zlib
 
 ROUTING_LAYERS = [f"M{number}" for number in range(1, 8)]
 PIN_LAYERS = {"M4", "M5"}
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SPEF_DIRECTIONS = {"I": "input", "O": "output", "B": "inout"}
 POSITION_TOLERANCE_UM = 0.001
+SLACK_TOLERANCE_PS = 0.01
+SESSION_TIMEOUT_S = 1800
+
+# Commands of standard SDC, and those that may stand inside brackets
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock", "create_generated_clock",
+    "create_voltage_area", "current_design", "current_instance", "get_cells", "get_clocks", "get_lib_cells",
+    "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_hierarchy_separator", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_input_transition", "set_level_shifter_strategy",
+    "set_level_shifter_threshold", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area",
+    "set_max_capacitance", "set_max_delay", "set_max_dynamic_power", "set_max_fanout", "set_max_leakage_power",
+    "set_max_time_borrow", "set_max_transition", "set_min_capacitance", "set_min_delay", "set_min_pulse_width",
+    "set_multicycle_path", "set_operating_conditions", "set_output_delay", "set_port_fanout_number",
+    "set_propagated_clock", "set_resistance", "set_sense", "set_timing_derate", "set_units", "set_voltage",
+    "set_wire_load_min_block_size", "set_wire_load_mode", "set_wire_load_model", "set_wire_load_selection_group",
+}
+SDC_OBJECT_COMMANDS = {"all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells",
+                       "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins",
+                       "get_ports", "list"}
 
 
 def bits(name, msb, lsb):
@@ -426,6 +453,164 @@ def read_spef_ports(path):
 
 
 # -----------------------------------------------------------------------------
+# Sign-off configuration
+# -----------------------------------------------------------------------------
+
+def read_configuration(path):
+    """Return a sign-off configuration with the tables of its included files added."""
+    with open(path, "rb") as file:
+        configuration = tomllib.load(file)
+    includes = configuration.pop("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        stack = [(configuration, read_configuration(include))]
+        while stack:
+            into, extra = stack.pop()
+            for key, value in extra.items():
+                if isinstance(value, dict) and isinstance(into.get(key), dict):
+                    stack.append((into[key], value))
+                else:
+                    into[key] = value
+    return configuration
+
+
+# -----------------------------------------------------------------------------
+# SDC
+# -----------------------------------------------------------------------------
+
+def sdc_commands(path):
+    """Return (line number, text) of each command of an SDC, with continued lines and open braces joined."""
+    commands = []
+    start = None
+    text = ""
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.rstrip("\n")
+            if start is None:
+                if not line.strip() or line.lstrip().startswith("#"):
+                    continue
+                start = number
+            text += " " + line.rstrip("\\")
+            if not line.endswith("\\") and text.count("{") <= text.count("}"):
+                commands.append((start, text.strip()))
+                start = None
+                text = ""
+    if start is not None:
+        commands.append((start, text.strip()))
+    return commands
+
+
+def sdc_faults(commands):
+    """Return the words that take commands outside plain SDC, and how many commands hold one."""
+    found = set()
+    count = 0
+    for _, text in commands:
+        words = set()
+        plain = re.sub(r"\{[^{}]*\}", "{}", text)
+        name = plain.split()[0]
+        if name not in SDC_COMMANDS:
+            words.add(name)
+        if "$" in plain:
+            words.add("variables")
+        words.update(inner for inner in re.findall(r"\[\s*([^\s\]]+)", plain) if inner not in SDC_OBJECT_COMMANDS)
+        if re.match(r"set_(input|output)_delay\b", name) and "-reference_pin" in plain:
+            words.add("-reference_pin")
+        if words:
+            count += 1
+            found |= words
+    return found, count
+
+
+def run_sdc_session(arguments, environment, log):
+    """Run the constraint session and return its output, or raise OSError with the reason."""
+    command = shlex.split(arguments.timing_tool) + [arguments.sdc_script]
+    if not command[:-1]:
+        raise OSError("no timing tool given")
+    try:
+        completed = subprocess.run(command, env=dict(os.environ, **environment), capture_output=True,
+                                   text=True, timeout=SESSION_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise OSError(f"the session took over {SESSION_TIMEOUT_S} s")
+    with open(log, "w") as file:
+        file.write(completed.stdout + completed.stderr)
+    if completed.returncode != 0:
+        raise OSError(f"the session exited with {completed.returncode} (log {log})")
+    if "check-sdc: done" not in completed.stdout:
+        raise OSError(f"the session ended early (log {log})")
+    return completed.stdout
+
+
+def parse_sdc_session(output):
+    """Return the messages of the hand-off SDC's reading, and per set of constraints the figures and
+    the items without a constraint."""
+    reading = output.split("check-sdc: reading", 1)[1].split("check-sdc: read\n", 1)[0]
+    messages = [line.strip() for line in reading.splitlines()
+                if re.match(r"\s*(\[(WARNING|ERROR)|(Warning|Error)\b)", line)]
+    figures = {"handoff": {}, "project": {}}
+    unconstrained = {"handoff": {}, "project": {}}
+    for line in output.splitlines():
+        found = re.match(r"measure (handoff|project) (endpoints|inputs|outputs) (\d+) worst (\S+)$", line)
+        if found:
+            label, kind, count, worst = found.groups()
+            figures[label][kind] = (int(count), None if worst == "none" else float(worst))
+        found = re.match(r"unconstrained (handoff|project) \{(.*?)\} (\S+) \{(.*?)\}$", line)
+        if found:
+            label, kind, name, reason = found.groups()
+            unconstrained[label][name] = reason
+    for label in figures:
+        if set(figures[label]) != {"endpoints", "inputs", "outputs"}:
+            raise ValueError(f"no figures for the {label} constraints")
+    return messages, figures, unconstrained
+
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+def report_figure(text, name):
+    found = re.search(rf"^{re.escape(name)}\s+(-?[\d.]+)(?:\s+(-?[\d.]+))?\s*$", text, flags=re.M)
+    if not found:
+        raise ValueError(f"no '{name}'")
+    return float(found.group(1)) if found.group(2) is None else (float(found.group(1)), float(found.group(2)))
+
+
+def read_png(path):
+    """Return the width and height of a PNG whose chunks and pixel data are whole."""
+    with open(path, "rb") as file:
+        data = file.read()
+    if data[:8] != b"\x89PNG\r\n\x1a\n":
+        raise ValueError("no PNG signature")
+    position = 8
+    chunks = []
+    while True:
+        if position + 8 > len(data):
+            raise ValueError("cut short, no IEND")
+        length, kind = struct.unpack(">I4s", data[position:position + 8])
+        body = data[position + 8:position + 8 + length]
+        check = data[position + 8 + length:position + 12 + length]
+        if len(body) != length or len(check) != 4:
+            raise ValueError(f"cut short in chunk {kind.decode(errors='replace')}")
+        if struct.unpack(">I", check)[0] != zlib.crc32(kind + body):
+            raise ValueError(f"bad checksum in chunk {kind.decode(errors='replace')}")
+        chunks.append((kind, body))
+        position += 12 + length
+        if kind == b"IEND":
+            break
+    if chunks[0][0] != b"IHDR":
+        raise ValueError("no header chunk first")
+    width, height, depth, color = struct.unpack(">IIBB", chunks[0][1][:10])
+    channels = {0: 1, 2: 3, 3: 1, 4: 2, 6: 4}.get(color)
+    if not width or not height or channels is None or depth != 8:
+        raise ValueError(f"header {width} x {height}, depth {depth}, color type {color}")
+    try:
+        pixels = zlib.decompress(b"".join(body for kind, body in chunks if kind == b"IDAT"))
+    except zlib.error as error:
+        raise ValueError(f"pixel data ({error})")
+    if len(pixels) != height * (1 + width * channels):
+        raise ValueError(f"{len(pixels)} bytes of pixel data for {width} x {height}")
+    return width, height
+
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -438,6 +623,18 @@ def main():
     parser.add_argument("--constraints", required=True, help="folder of the mode SDC files")
     parser.add_argument("--corners", nargs="+", required=True, help="corners, slowest first")
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--rails", nargs="+", required=True, help="supply nets")
+    parser.add_argument("--database", required=True, help="routed database that the views are written from")
+    parser.add_argument("--signoff-config", required=True, help="sign-off configuration, for the feed points")
+    parser.add_argument("--stack-script", required=True, help="the project's stack script")
+    parser.add_argument("--setup-corner", required=True)
+    parser.add_argument("--hold-corner", required=True)
+    parser.add_argument("--setup-libraries", nargs="+", required=True, help="cell libraries of the setup corner")
+    parser.add_argument("--hold-libraries", nargs="+", required=True, help="cell libraries of the hold corner")
+    parser.add_argument("--timing-tool", required=True, help="command that runs a Tcl script in the timer")
+    parser.add_argument("--sdc-script", required=True, help="session that reads a hand-off SDC")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--work", required=True, help="folder for the sessions' logs")
     arguments = parser.parse_args()
 
     results = []
@@ -456,7 +653,13 @@ def main():
     parasitics = {corner: view(f"_{corner}.spef") for corner in arguments.corners}
     constraints = {mode: view(f"_{mode}.sdc") for mode in arguments.modes}
     pin_order = view("_pin_order.csv")
-    every_view = [gds, lef, netlist, *libraries.values(), *parasitics.values(), *constraints.values(), pin_order]
+    database = view(".odb")
+    stack_script = os.path.join(arguments.views, os.path.basename(arguments.stack_script))
+    timing_reports = {(mode, check, corner): view(f"_{mode}_{check}_{corner}.rpt") for mode in arguments.modes
+                      for check, corner in (("setup", arguments.setup_corner), ("hold", arguments.hold_corner))}
+    ir_reports = {rail: (view(f"_ir_{rail}.rpt"), view(f"_ir_{rail}.png")) for rail in arguments.rails}
+    every_view = [database, gds, lef, netlist, *libraries.values(), *parasitics.values(), *constraints.values(),
+                  pin_order, stack_script, *timing_reports.values(), *(path for pair in ir_reports.values() for path in pair)]
 
     # Files
     absent = [os.path.basename(path) for path in every_view
@@ -464,11 +667,23 @@ def main():
     result(not absent, "files",
            f"missing or empty: {listing(absent)}" if absent else f"{len(every_view)} views present and non-empty")
 
+    # Routed database
+    if os.path.isfile(database) and os.path.isfile(arguments.database):
+        same = filecmp.cmp(database, arguments.database, shallow=False)
+        result(same, "routed database", f"{'equals' if same else 'differs from'} {arguments.database}"
+               + (f", {os.path.getsize(database) / 1e6:.1f} MB" if same else ""))
+    else:
+        result(False, "routed database", f"{os.path.basename(database)} or {arguments.database} is missing")
+
     try:
         ports = read_rtl_ports(arguments.rtl, arguments.top)
         outline = read_def_outline(arguments.def_path)
-    except (OSError, ValueError) as error:
-        result(False, "references", f"RTL ports or DEF outline can't be read ({error})")
+        configuration = read_configuration(arguments.signoff_config)
+        feed_points = configuration.get("power", {}).get("sources", {})
+        if sorted(feed_points) != sorted(arguments.rails):
+            raise ValueError(f"feed points for {', '.join(sorted(feed_points)) or 'no rail'}")
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        result(False, "references", f"RTL ports, DEF outline or feed points can't be read ({error})")
         print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
         return 1
     outputs = sorted(name for name, direction in ports.items() if direction == "output")
@@ -491,7 +706,7 @@ def main():
         macro = read_lef_macro(lef)
     except (OSError, ValueError, IndexError) as error:
         macro = None
-        for name in ("LEF macro", "LEF size", "LEF pins", "LEF pin layers", "LEF outline"):
+        for name in ("LEF macro", "LEF size", "LEF pins", "LEF supply pins", "LEF pin layers", "LEF outline"):
             result(False, name, f"can't be read ({error})")
     if macro:
         result(macro["name"] == arguments.top and macro["class"] == "BLOCK", "LEF macro",
@@ -509,6 +724,25 @@ def main():
         if supplies:
             fault = ", ".join(filter(None, [fault, f"supply pins missing ({listing(supplies)})"]))
         result(not fault, "LEF pins", fault or f"{len(signal_pins)} signal pins equal the ports, with {', '.join(SUPPLY_PINS)}")
+
+        # Every feed point on a shape of its rail's pin, on the feed point's layer
+        faults = []
+        for rail in arguments.rails:
+            shapes = macro["pins"].get(rail, {}).get("shapes", [])
+            off = [(layer, x, y) for layer, x, y in feed_points[rail]
+                   if not any(shape_layer == layer and
+                              shape[0] - POSITION_TOLERANCE_UM <= x <= shape[2] + POSITION_TOLERANCE_UM and
+                              shape[1] - POSITION_TOLERANCE_UM <= y <= shape[3] + POSITION_TOLERANCE_UM
+                              for shape_layer, shape in shapes)]
+            if off:
+                layers = "/".join(sorted({layer for layer, _, _ in off}))
+                faults.append(f"{len(off)} of {len(feed_points[rail])} {rail} feed points on no {layers} shape "
+                              f"of its pin ({listing(f'{x:.3f} {y:.3f}' for _, x, y in off)})")
+        result(not faults, "LEF supply pins", "; ".join(faults) or ", ".join(
+            f"{len(feed_points[rail])} {rail}" for rail in arguments.rails) + " feed points on shapes of their pins, "
+            + ", ".join(f"{rail} {sum(1 for _ in macro['pins'].get(rail, {}).get('shapes', []))} shapes on "
+                        + "/".join(sorted({layer for layer, _ in macro['pins'].get(rail, {}).get('shapes', [])}))
+                        for rail in arguments.rails))
 
         layers = {}
         for name in signal_pins:
@@ -602,10 +836,158 @@ def main():
                ", ".join(faults) or f"{len(spef_ports)} ports named and connected")
 
     # SDC per mode
+    # Each is read in a fresh session with the hand-off netlist and SPEF and the
+    # cell libraries, first alone, then with the project's constraints in its
+    # place: at the setup corner for setup and at the hold corner for hold.
+    session_folder = os.path.join(arguments.work, os.path.basename(os.path.abspath(arguments.views)))
+    os.makedirs(session_folder, exist_ok=True)
+    sides = ((arguments.setup_corner, "max", "setup", arguments.setup_libraries),
+             (arguments.hold_corner, "min", "hold", arguments.hold_libraries))
     for mode, path in constraints.items():
-        source = os.path.join(arguments.constraints, f"{mode}.sdc")
-        same = os.path.isfile(path) and os.path.isfile(source) and filecmp.cmp(path, source, shallow=False)
-        result(same, f"SDC {mode}", f"{'equals' if same else 'differs from'} {source}")
+        project = os.path.join(arguments.constraints, f"{mode}.sdc")
+        try:
+            commands = sdc_commands(path)
+            found, count = sdc_faults(commands)
+            result(not found and bool(commands), f"SDC {mode} standard",
+                   f"{count} of {len(commands)} commands not plain SDC ({', '.join(sorted(found))})" if found
+                   else f"{len(commands)} commands of standard SDC, port delays as numbers on their clocks")
+        except (OSError, UnicodeDecodeError) as error:
+            result(False, f"SDC {mode} standard", f"can't be read ({error})")
+
+        sessions = {}
+        try:
+            for corner, side, check, cell_libraries in sides:
+                log = os.path.join(session_folder, f"{mode}_{check}_{corner}.log")
+                output = run_sdc_session(arguments, {
+                    "CHECK_SIDE": side, "CHECK_THREADS": str(arguments.threads),
+                    "CHECK_LIBS": " ".join(cell_libraries), "CHECK_NETLIST": netlist, "CHECK_TOP": arguments.top,
+                    "CHECK_SPEF": parasitics[corner], "CHECK_SDC": path, "CHECK_CONSTRAINTS": project}, log)
+                sessions[check] = (corner,) + parse_sdc_session(output)
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            for name in ("reading", "constraints", "slack"):
+                result(False, f"SDC {mode} {name}", f"can't be judged ({error})")
+            continue
+
+        messages = [f"{corner.upper()}: {message}" for corner, messages, _, _ in sessions.values()
+                    for message in messages]
+        result(not messages, f"SDC {mode} reading",
+               f"{len(messages)} messages ({listing(messages, 3)})" if messages else
+               "read at " + " and ".join(corner.upper() for corner, *_ in sessions.values())
+               + " with no warning, so every command matched its objects")
+
+        faults = []
+        excepted = {}
+        for corner, _, _, unconstrained in sessions.values():
+            for name, reason in unconstrained["handoff"].items():
+                if reason == "none":
+                    faults.append(f"{name} at {corner.upper()}")
+                elif unconstrained["project"].get(name) != reason:
+                    faults.append(f"{name} ({reason}) at {corner.upper()}, not so with {project}")
+                else:
+                    excepted.setdefault(reason, set()).add(name)
+        result(not faults, f"SDC {mode} constraints",
+               f"{len(faults)} unconstrained ports or endpoints: {listing(faults, 4)}" if faults else
+               "no unconstrained port or endpoint" + "".join(
+                   f"; {reason}: {listing(names, 3)}" for reason, names in sorted(excepted.items())))
+
+        faults = []
+        details = []
+        for check, (corner, _, figures, _) in sessions.items():
+            handoff, reference = figures["handoff"], figures["project"]
+            where = f"{check} at {corner.upper()}"
+            for kind in ("endpoints", "inputs"):
+                (count, worst), (reference_count, reference_worst) = handoff[kind], reference[kind]
+                if count != reference_count or worst is None or reference_worst is None or \
+                        abs(worst - reference_worst) > SLACK_TOLERANCE_PS:
+                    faults.append(f"{where}: {kind} {count} worst {worst}, with {project} "
+                                  f"{reference_count} worst {reference_worst}")
+            (count, worst), (reference_count, reference_worst) = handoff["outputs"], reference["outputs"]
+            if count != reference_count or worst is None or reference_worst is None or \
+                    worst > reference_worst + SLACK_TOLERANCE_PS:
+                faults.append(f"{where}: outputs {count} worst {worst}, with {project} "
+                              f"{reference_count} worst {reference_worst}")
+            else:
+                details.append(f"{where} {handoff['endpoints'][1]:+.3f} ps over {handoff['endpoints'][0]} endpoints, "
+                               f"inputs {handoff['inputs'][1]:+.3f}, outputs {worst:+.3f} "
+                               f"({reference_worst - worst:.3f} below)")
+        result(not faults, f"SDC {mode} slack", "; ".join(faults) if faults else
+               f"as with {project}: " + "; ".join(details))
+
+    # Stack script
+    if os.path.isfile(stack_script) and os.path.isfile(arguments.stack_script):
+        same = filecmp.cmp(stack_script, arguments.stack_script, shallow=False)
+        result(same, "stack script", f"{'equals' if same else 'differs from'} {arguments.stack_script}")
+    else:
+        result(False, "stack script", f"{os.path.basename(stack_script)} or {arguments.stack_script} is missing")
+
+    # Timing reports
+    for (mode, check, corner), path in timing_reports.items():
+        name = f"timing {mode} {check} {corner}"
+        try:
+            with open(path) as file:
+                text = file.read()
+        except OSError as error:
+            result(False, name, f"can't be read ({error})")
+            continue
+        title = f"Timing report of {arguments.top}, mode {mode}, {check} at {corner.upper()}"
+        if not text.startswith(title):
+            result(False, name, f"does not begin '{title}'")
+            continue
+        summary = re.search(r"^==== Summary.*?\n(.*?)\n\n", text, flags=re.S | re.M)
+        if not summary:
+            result(False, name, "no summary")
+            continue
+        try:
+            worst, wns, tns = (report_figure(summary.group(1), item) for item in ("Worst slack", "WNS", "TNS"))
+            endpoints, violating = (int(report_figure(summary.group(1), item))
+                                    for item in ("Endpoints", "Violating endpoints"))
+        except ValueError as error:
+            result(False, name, f"summary: {error}")
+            continue
+        slacks = [float(value) for value in re.findall(r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", text, flags=re.M)]
+        faults = []
+        if not slacks:
+            faults.append("no path")
+        elif abs(min(slacks) - worst) > 0.0015:
+            faults.append(f"worst path {min(slacks):+.3f} ps, summary {worst:+.3f} ps")
+        if abs(wns - min(worst, 0.0)) > 0.0015 or tns > wns + 0.0015 or not 0 <= violating <= endpoints or \
+                endpoints == 0 or (violating > 0) != (worst < 0):
+            faults.append(f"summary does not add up (worst {worst}, WNS {wns}, TNS {tns}, "
+                          f"{violating} of {endpoints} violating)")
+        result(not faults, name, "; ".join(faults) or
+               f"worst slack {worst:+.3f} ps, WNS {wns:.3f}, TNS {tns:.3f}, {violating} of {endpoints} endpoints "
+               f"violating, {len(slacks)} paths")
+
+    # IR drop reports and pictures per rail
+    for rail, (path, picture) in ir_reports.items():
+        try:
+            with open(path) as file:
+                text = file.read()
+            drop = report_figure(text, "Worst drop (mV)")
+            share = report_figure(text, "Worst drop (% of supply)")
+            supply = report_figure(text, "Supply voltage (V)")
+            x, y = report_figure(text, "Location x, y (um)")
+            sources = re.search(r"^Feed points\s+(\d+)", text, flags=re.M)
+            faults = []
+            if not text.startswith(f"IR drop of {rail}, {arguments.top}"):
+                faults.append("another rail's or design's report")
+            if not sources or int(sources.group(1)) != len(feed_points[rail]):
+                faults.append(f"{sources.group(1) if sources else 'no'} feed points, "
+                              f"the configuration {len(feed_points[rail])}")
+            if not any(left <= x <= right and low <= y <= high for left, low, right, high in slab_rectangles(outline)):
+                faults.append(f"worst drop at {x:.3f}, {y:.3f} um, outside the outline")
+            if drop < 0 or supply <= 0 or abs(100 * drop / 1000 / supply - share) > 0.01:
+                faults.append(f"{drop} mV is not {share}% of {supply} V")
+            result(not faults, f"IR {rail}", "; ".join(faults) or
+                   f"worst drop {drop:.2f} mV ({share:.2f}% of {supply:.2f} V) at {x:.1f}, {y:.1f} um, "
+                   f"{len(feed_points[rail])} feed points")
+        except (OSError, ValueError) as error:
+            result(False, f"IR {rail}", f"can't be read ({error})")
+        try:
+            width, height = read_png(picture)
+            result(True, f"IR {rail} picture", f"{os.path.basename(picture)}, {width} x {height} pixels")
+        except (OSError, ValueError) as error:
+            result(False, f"IR {rail} picture", f"can't be read ({error})")
 
     # Pin order
     try:

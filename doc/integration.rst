@@ -22,43 +22,117 @@ is fixed at the RTL freeze.
 Hand-off views
 ==============
 
-The block is delivered as the views below, which ``make handoff`` builds
-from the routed database and ``make handoff-check`` holds to the RTL's ports
-and the outline. Liberty is written for SS, TT and FF, each in a session of
-its own. Timing views rest on the memories' typical-only timing model, and
-their figures are estimates.
+The block is delivered as the views below, which ``make handoff`` builds into
+one folder from the routed database, and which ``make handoff-check`` holds to
+the RTL's ports, the outline, the feed points of the sign-off configuration
+and the project's constraints. Every file name except the stack script's
+begins with ``injection_arbiter``. The timing views and reports rest on the
+memories' typical-only timing model, and their figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 26 58
 
    * - View
+     - File
      - Content
+   * - Routed database
+     - ``.odb``
+     - The database that every other view is written from, the post-route
+       ECO stage's once that stage exists.
    * - GDS
+     - ``.gds``
      - Layout on M1 to M7. The kit gives the memories no layout, and each
        ``fakeregfile_128x64`` is an empty cell in the GDS.
    * - LEF abstract
-     - The L-shaped outline, the signal pins, the ``VDD`` and ``VSS`` pins on
-       M7 at the feed points, and obstructions on M1 to M7 over the L. No
-       shape of the block lies in the notch.
+     - ``.lef``
+     - The L-shaped outline, the signal pins, the ``VDD`` and ``VSS`` pins,
+       and obstructions on M1 to M7 over the L. No shape of the block lies in
+       the notch. The supply pins are the M7 straps themselves, on which every
+       feed point lies, so that the top's router can drop its vias at a feed
+       point or anywhere else along the strap.
    * - Liberty
-     - One timing model per corner: SS (0.63 V, 100 C) and FF.
+     - ``_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - One timing model per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C), each written in a session with that corner alone.
    * - Netlist
+     - ``.v``
      - The final netlist, with scan chains and memory instances.
    * - SPEF
-     - Parasitics of the routed block. The kit has one RC set.
+     - ``_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Parasitics of the routed block under each corner's name. The kit has
+       one RC set, so the three files hold the same extraction.
    * - SDC
-     - The block's constraints for each mode, ``func`` and ``shift``, for the
-       top's flat timing.
+     - ``_func.sdc``, ``_shift.sdc``
+     - The block's constraints for each mode in standard SDC, for the top's
+       flat timing (section 2.1).
    * - Pin order
+     - ``_pin_order.csv``
      - Each pin with its edge, layer and position, for the top's floorplan.
-   * - Routed database
-     - The block's final database, from which the views above are written.
    * - Stack script
+     - ``derive_stack.py``
      - Derives the seven-layer platform from the installed kit, removing only
        the layers and vias above M7, so that the kit's rule decks still apply.
-   * - Reports
-     - Timing and IR drop reports of the sign-off run.
+   * - Timing reports
+     - ``_func_setup_ss.rpt``, ``_func_hold_ff.rpt``,
+       ``_shift_setup_ss.rpt``, ``_shift_hold_ff.rpt``
+     - Setup at SS and hold at FF for each mode, each timed in a session with
+       that corner alone, its SPEF and the project's constraints. Each report
+       gives the worst slack, WNS, TNS, the number of endpoints and of
+       violating endpoints, then the worst endpoints and paths of each path
+       group.
+   * - IR drop reports
+     - ``_ir_VDD.rpt``, ``_ir_VDD.png``, ``_ir_VSS.rpt``, ``_ir_VSS.png``
+     - Static drop of each rail at SS in mode ``func``, from the router's own
+       power-grid analysis with the feed points of the sign-off configuration
+       as sources: the worst drop, its location and a picture of the drop map
+       (section 6).
+
+The reports describe the block as handed off. Sign-off judges timing and IR
+drop, with its own extraction and workload, and its figures govern.
+
+Hand-off constraints
+--------------------
+
+The project's constraints count each port budget from the mean clock
+arrival at the block's registers, through a helper of the sign-off command
+that the top's tools do not have. The hand-off SDC of a mode is therefore
+written from the routed database after the project's constraints are read,
+with each port delay as a plain number on its clock. An input delay is the
+budget plus the clock arrival at the helper's reference register, and an
+output delay is the budget less that arrival. Max delays take the arrival at
+SS and min delays that at FF, the late or early arrival as the timer reads it
+for each, so the numbers count from the clock edge at the block's clock pin
+and hold for setup at SS and hold at FF.
+
+``make handoff-check`` reads each file in a fresh session of the timer with
+the hand-off netlist, SPEF and cell libraries, then the project's constraints
+in the same session. It requires standard SDC alone, no command that matches
+nothing, no unconstrained port or endpoint beyond those that the project's
+constraints leave in the same way (``rst_n`` and ``aresetn``, timed by their
+maximum delay, and the reset synchronizers' first stages, timed for setup
+only), and the same worst slack. The table below gives the worst slack that it
+read on the flow's final database (``6_final``), in ps, over all endpoints and
+over the paths to output ports.
+
+=====  ============  ==========  ===========  =================  ==================
+Mode   Check         Hand-off    Project      Outputs, hand-off  Outputs, project
+=====  ============  ==========  ===========  =================  ==================
+func   setup at SS   +34.887     +34.887      +302.180           +312.745
+func   hold at FF    +10.689     +10.689      +29.785            +35.227
+shift  setup at SS   +1079.740   +1079.740    +5632.671          +5643.236
+shift  hold at FF    +10.689     +10.689      +29.785            +35.227
+=====  ============  ==========  ===========  =================  ==================
+
+The worst slack and every path from an input port read the same with both.
+Paths to output ports read 10.6 ps worse for setup and 5.4 ps worse for hold
+with the hand-off SDC. With the project's constraints an output's check is
+clocked through the reference register's clock path, and the timer credits
+the pessimism on the clock path that it shares with the launching register.
+A plain number has no clock path to share, so the hand-off SDC is
+pessimistic on output paths by that credit and never optimistic. At other
+corners the numbers keep the SS and FF arrivals, so there the hand-off SDC
+does not read as the project's constraints do.
 
 Placement and stack
 ===================
@@ -154,6 +228,13 @@ points adds to the block's. The top must budget its share on top of the
 block's 3%. Run 05 measured 60.8 mW at SS and a drop of 2.24% on VDD and
 2.55% on VSS from the feed points. Both rest on the memories' assumed power
 and are estimates.
+
+The hand-off's IR drop reports come from the router's own analysis at the
+same feed points and memory power, with cell power from the timer's default
+switching activity in place of the workload's. On the flow's final database
+they read 52.8 mW, a worst drop of 11.2 mV (1.78%) on VDD at (72.0, 77.5) um
+and of 11.0 mV (1.74%) on VSS at (77.1, 77.2) um. They show where the drop
+lies, and sign-off's figures above give its size.
 
 Scan
 ====

@@ -124,13 +124,15 @@ shift  setup at SS   +1079.740   +1079.740    +5632.671          +5643.236
 shift  hold at FF    +10.689     +10.689      +29.785            +35.227
 =====  ============  ==========  ===========  =================  ==================
 
-The worst slack and every path from an input port read the same with both.
+The worst slack, and the worst slack of the paths from input ports, read the
+same with both.
 Paths to output ports read 10.6 ps worse for setup and 5.4 ps worse for hold
 with the hand-off SDC. With the project's constraints an output's check is
 clocked through the reference register's clock path, and the timer credits
 the pessimism on the clock path that it shares with the launching register.
 A plain number has no clock path to share, so the hand-off SDC is
-pessimistic on output paths by that credit and never optimistic. At other
+pessimistic on output paths by that credit, and the check fails an output
+path that reads better with it. At other
 corners the numbers keep the SS and FF arrivals, so there the hand-off SDC
 does not read as the project's constraints do.
 

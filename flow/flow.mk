@@ -14,10 +14,21 @@ GP_DEF         := $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_DEF     := $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.v
 FINAL_DEF      := $(FLOW_RESULTS)/6_final.def
+ECO_VARIANT    := eco
+ECO_RESULTS    := $(FLOW_WORK)/results/asap7_m7/injection_arbiter/$(ECO_VARIANT)
+ECO_REPORTS    := $(FLOW_WORK)/reports/asap7_m7/injection_arbiter/$(ECO_VARIANT)
+ECO_LOGS       := $(FLOW_WORK)/logs/asap7_m7/injection_arbiter/$(ECO_VARIANT)
+ECO_IMAGE      := $(FLOW_WORK)/injection_arbiter_eco.png
+ECO_DEF        := $(ECO_RESULTS)/6_final.def
 
 # Clock tree, routing and the final stage run on eight cores.
 LAYOUT_CORES   := 8
 LAYOUT_MAKE     = $(FLOW_MAKE) NUM_CORES=$(LAYOUT_CORES)
+
+# The ECO runs on a fixed four cores whatever the machine, so that a rerun
+# of the stage repeats its result exactly.
+ECO_CORES      := 4
+ECO_MAKE        = $(FLOW_MAKE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(ECO_VARIANT)
 
 LAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -36,8 +47,10 @@ CTS_FILES       := flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_re
 GRT_FILES       := flow/config.mk flow/global_route_layers.tcl flow/global_route_outputs.tcl flow/timing_report.tcl
 ROUTE_FILES     := flow/config.mk
 FINAL_FILES     := flow/config.mk flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
+ECO_FILES       := flow/config.mk flow/eco.tcl flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
+                   flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
 
-.PHONY: floorplan place-gp place cts global-route route final check-floorplan check-floorplan-gp \
+.PHONY: floorplan place-gp place cts global-route route final eco check-floorplan check-floorplan-gp \
         check-floorplan-fault check-floorplan-fault-gp early flow-inputs clean-flow
 
 floorplan:    $(FLOW_STAMPS)/floorplan.done
@@ -47,6 +60,7 @@ cts:          $(FLOW_STAMPS)/cts.done
 global-route: $(FLOW_STAMPS)/global_route.done
 route:        $(FLOW_STAMPS)/route.done
 final:        $(FLOW_STAMPS)/final.done
+eco:          $(FLOW_STAMPS)/eco.done
 
 # -----------------------------------------------------------------------------
 # Input stamps
@@ -84,6 +98,9 @@ $(FLOW_STAMPS)/route.inputs: flow-inputs
 
 $(FLOW_STAMPS)/final.inputs: flow-inputs
 	$(call input_hash,$(FINAL_FILES))
+
+$(FLOW_STAMPS)/eco.inputs: flow-inputs
+	$(call input_hash,$(ECO_FILES))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -133,6 +150,25 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.inputs
 	$(LAYOUT_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(FINAL_DEF) \
 	  IMAGE_FILE=$(FINAL_IMAGE) $(OPENROAD) -no_init -exit flow/save_image.tcl
+	touch $@
+
+# -----------------------------------------------------------------------------
+# ECO on the routed block
+# -----------------------------------------------------------------------------
+
+# The ECO writes 6_1_fill.odb of its own variant, from which the flow's final
+# steps write the database, DEF, netlist, SPEF and GDS as for the base. The
+# flow copies its SDC from the routed stage, so the base's final SDC stands
+# in for that stage's.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.inputs
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_CONSTRAINTS=$(abspath constraints)
+	$(ECO_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(ECO_DEF) \
+	  IMAGE_FILE=$(ECO_IMAGE) $(OPENROAD) -no_init -exit flow/save_image.tcl
 	touch $@
 
 # -----------------------------------------------------------------------------

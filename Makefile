@@ -8,7 +8,7 @@ BUILD       := build
 SIGNOFF_CFG := signoff/injection_arbiter.toml
 
 .PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check
-all: final
+all: eco
 
 include platform/platform.mk
 include tools/tools.mk
@@ -35,26 +35,26 @@ bench:
 signoff-front:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/front
 
-# Every check of the routed block, then the project's own checks. The
+# Every check of the block after its ECO, then the project's own checks. The
 # command's verdict is OPEN while every miss stands in signoff/pending.
-signoff: final
+signoff: eco
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full
 	$(MAKE) signoff-own
 
 # The project's own checks of what the command does not measure, on the
-# routed block: scan shift through every chain, control outputs after reset,
-# floorplan settings, the remaining targets, the GDS layers, the clock trees
-# and the hand-off views.
-OWN_CHECKS := "scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/6_final.v" \
+# block after its ECO: scan shift through every chain, control outputs after
+# reset, floorplan settings, the remaining targets, the GDS layers, the clock
+# trees and the hand-off views.
+OWN_CHECKS := "scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" \
               "xcheck" \
-              "check-floorplan CHECK_DEF=$(FLOW_RESULTS)/6_final.def" \
-              "check-targets TARGETS_DEF=$(FLOW_RESULTS)/6_final.def" \
-              "check-gds-layers" \
-              "report-clock-trees" \
+              "check-floorplan CHECK_DEF=$(ECO_DEF)" \
+              "check-targets TARGETS_DEF=$(ECO_DEF)" \
+              "check-gds-layers LAYERS_GDS=$(ECO_RESULTS)/6_final.gds" \
+              "report-clock-trees ROUTED_DEF=$(ECO_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef" \
               "handoff-check" \
               "power-sources-check"
 
-signoff-own: final
+signoff-own: eco
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
@@ -76,8 +76,8 @@ power-sources-check: floorplan
 	  { echo "power-sources-check: signoff/power_sources.toml is not the floorplan's; run make power-sources"; exit 1; }
 	@echo "power-sources-check: the committed feed points are the floorplan's"
 
-# Timing and layout of the routed block, between layouts
-signoff-route: final
+# Timing and layout of the block after its ECO, between layouts
+signoff-route: eco
 	signoff run $(SIGNOFF_CFG) --only slack,electrical,clocks,sdc,constrained,exceptions,parasitics,corners --out $(BUILD)/signoff/route_timing
 	signoff run $(SIGNOFF_CFG) --only placement,macros,grid,routing,antenna --out $(BUILD)/signoff/route_layout
 

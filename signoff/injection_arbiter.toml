@@ -15,8 +15,8 @@ related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/synth/injection_arbiter.v"
-def   = "build/flow/results/asap7_m7/injection_arbiter/base/6_final.def"
-gds   = "build/flow/results/asap7_m7/injection_arbiter/base/6_final.gds"
+def   = "build/flow/results/asap7_m7/injection_arbiter/eco/6_final.def"
+gds   = "build/flow/results/asap7_m7/injection_arbiter/eco/6_final.gds"
 
 # The seven-layer stack is derived from the kit at build time.
 [platform]

@@ -573,6 +573,22 @@ For example, the request path has 1,176 - 530 = 646 ps, less 35 ps of
 uncertainty and 35 ps of setup, which leaves 576 ps. The feedback inputs are
 the tightest, and their registers are placed closest to their pins.
 
+Hold margin
+-----------
+
+Hold is repaired at FF to a slack of 12 ps rather than zero, in both modes.
+The margin covers two losses that the block's own timing does not show when
+the repair runs. The repair after the clock tree times the wires from their
+global routes, and the routed block lost up to 7 ps of hold against that
+estimate. A top level that times the block flat, with both netlists and their
+parasitics, reads hold inside the block another 4 to 6 ps worse than the
+block alone. The two losses add up to 11 to 13 ps.
+
+The ECO stage that ends the layout flow repairs hold again on the routed
+block, with extracted parasitics, to the same 12 ps. The routing loss is then
+behind the block, and a top that times it flat still finds 6 to 8 ps of hold
+at its worst endpoint.
+
 Latency
 -------
 

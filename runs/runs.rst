@@ -23,19 +23,23 @@ Run    Stage reached           Cells       WNS     TNS    Hold   Overflow  DRC  
 03     routed, full sign-off   42,819      +80     0      +10.5  35 gr     0      15,939 core   `Run 03`_
 04     routed, full sign-off   45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 04`_
 05     sign-off pass           45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 05`_
+06     ECO, sign-off slice     46,361      +61     0      +12.1  n/a       0      15,939 core   `Run 06`_
 =====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
 eight memories, runs 02 to 05 as the sign-off command counts them, without
-taps). WNS and hold of runs 02 to 05 are the sign-off command's, with
-extracted parasitics, at SS for setup and FF for hold, in both modes.
+taps, and run 06 from the flow's final cell report, also without taps). WNS
+and hold of runs 02 to 06 are the sign-off command's, with extracted
+parasitics, at SS for setup and FF for hold, in both modes.
 Overflow is the placer's final density overflow (gp) or the global router's
 edges over the reserved capacity (gr), all with free tracks. DRC is the
 router's checker as sign-off runs it. Hold is not judged before the clock
-trees are built.
+trees are built. Run 06 routed only the nets that its ECO changed, so it has
+no overflow figure.
 
 .. _Run 01: run01_trial_placement.rst
 .. _Run 02: run02_first_route.rst
 .. _Run 03: run03_signoff.rst
 .. _Run 04: run04_review_fixes.rst
 .. _Run 05: run05_signoff.rst
+.. _Run 06: run06_eco.rst

@@ -44,10 +44,11 @@ signoff: eco
 # The project's own checks of what the command does not measure, on the
 # block after its ECO: scan shift through every chain, control outputs after
 # reset, floorplan settings, the remaining targets, the GDS layers, the clock
-# trees and the hand-off views.
+# trees and the hand-off views. The floorplan check reads the placed DEF,
+# because it would count the fill cells of a routed one as placed area.
 OWN_CHECKS := "scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" \
               "xcheck" \
-              "check-floorplan CHECK_DEF=$(ECO_DEF)" \
+              "check-floorplan" \
               "check-targets TARGETS_DEF=$(ECO_DEF)" \
               "check-gds-layers LAYERS_GDS=$(ECO_RESULTS)/6_final.gds" \
               "report-clock-trees ROUTED_DEF=$(ECO_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef" \

@@ -94,17 +94,45 @@ Repeats and an ECO with nothing to do
 
 The stage was run twice on the same input. The DEF, netlist, SPEF and
 database were identical, and the two GDS files held the same layout, only
-their time stamps differed. The ECO script was also run on the ECO's own
-result, into a scratch variant. It found nothing to repair, changed no cell
-and no net, and still wrote the database, DEF, netlist, SPEF and GDS, and
-the DEF and netlist equalled those of its input.
+their time stamps differed.
+
+The ECO script was also run on the routed block into a scratch variant with
+a hold margin of -0.01 ps, under which nothing needed repair. It changed no
+cell and no net, wrote the database, DEF, netlist, SPEF and GDS, and its DEF
+and netlist equalled those of the routed block.
+
+Run on its own result, the ECO does not stand still. The padding of narrow
+endpoints added another 1,308 buffers and 264 resizes, and hold at FF rose
+to +15.7 ps in the layout tool's timing. The stage therefore always starts
+from the routed block of the base flow, never from an earlier ECO.
+
+Own checks
+==========
+
+Four of the own checks were run by hand on the ECO's results, with the paths
+that ``OWN_CHECKS`` now gives them, and passed.
+
+===================  =======================================================
+Check                Result
+===================  =======================================================
+Scan shift           7,745 flops in 12 chains, from the ECO's netlist
+Targets              SLVT 1.9% (892 of 46,361 cells), 49,198 with taps
+GDS layers           no shape on V7 to M9, M7 present
+Clock trees          clk 256.3 ps insertion, 48.3 ps skew, aclk 274.6 ps, 3.5 ps
+===================  =======================================================
+
+The floorplan check, given the ECO's DEF, failed on utilization (95.1%),
+because it counts the fill cells of a routed DEF as placed area. Its
+recipe sets the DEF itself, so the routed DEF that ``OWN_CHECKS`` named
+before this run had never reached it, and it had always checked the placed
+DEF. The entry now names the check alone.
 
 What this run does not show
 ===========================
 
 The whole sign-off command and ``make signoff-own`` were not run on the
-ECO's layout, so scan shift, the clock trees, the targets and the GDS layers
-were not checked on it. The hand-off views are still written from the base
-results, because ``flow/handoff.mk`` names them, and the views were not
-rebuilt. CI was not run. No route in this run stopped with an unreachable
-pin, so the case of nets that the ECO did not touch was not met.
+ECO's layout, and neither were the equivalence check of its netlist nor CI.
+The hand-off views are still written from the base results, because
+``flow/handoff.mk`` names them, and were not rebuilt. No route in this run
+stopped on a pin without an access point, so the case of nets that the ECO
+did not touch was not met.

@@ -220,8 +220,11 @@ check_placement -verbose
 
 # A net is routed again where its pins changed, or where one of its cells is
 # new, resized or moved.
+
 set final_cells [cell_state $block]
 set final_pins  [net_pins $block]
+
+# Cells moved by the repair without a resize
 set moved 0
 dict for {name cell} $final_cells {
   if {[dict exists $original_cells $name] && [dict get $original_cells $name] ne $cell
@@ -229,6 +232,8 @@ dict for {name cell} $final_cells {
     incr moved
   }
 }
+
+# Nets whose pins changed, and the nets of changed cells
 array unset touched
 dict for {name pins} $final_pins {
   if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne $pins} {
@@ -245,6 +250,8 @@ dict for {name cell} $final_cells {
     }
   }
 }
+
+# Wires of the touched nets
 set unwired 0
 foreach name [array names touched] {
   set net [$block findNet $name]
@@ -255,6 +262,7 @@ foreach name [array names touched] {
 }
 puts "ECO: [array size touched] nets touched, $unwired of them had wires"
 
+# Routes of the touched nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 detailed_route -output_drc $drc_report -verbose 1
 if {![design_is_routed -verbose]} {

@@ -25,8 +25,16 @@ package reference_model_pkg;
   localparam int DROP_WINDOW      = 5;
   localparam int CONFIG_DELAY     = 5;
   localparam int READY_MARGIN     = 8;
-  localparam int STARVATION_LIMIT = 200;
   localparam int MESSAGE_LIMIT    = 40;
+
+  // Exact bounds, not widened. A request presented to an idle block is
+  // granted REQUEST_LATENCY cycles after the edge that samples it. An
+  // acknowledge that takes its bank from the requests makes their grants
+  // skip one cycle, at most ACK_TAKE cycles after the edge that samples it,
+  // so only the acknowledges sampled from ACK_TAKE - REQUEST_LATENCY cycles
+  // before a request on, for its bank, can delay it.
+  localparam int REQUEST_LATENCY = 9;
+  localparam int ACK_TAKE        = 13;
 
   // Pick slot of a request or an acknowledge whose bank is otherwise idle,
   // in cycles after the edge that samples it
@@ -350,8 +358,15 @@ package reference_model_pkg;
     bit retries_possible;
 
     longint ignored_inputs [$];
-    int     wait_cycles [SOURCES];
-    bit     starvation_reported [SOURCES];
+
+    // The request that was accepted into an otherwise idle block and has
+    // been eligible since, and the acknowledges that may take its bank
+    int     lone_source;
+    longint lone_accepted;
+    int     lone_bank;
+    int     lone_takes;
+    longint bank_acks [4][$];
+    int     lone_judged;
 
     int grants;
     int accepted;
@@ -365,6 +380,7 @@ package reference_model_pkg;
 
     function new();
       now           = 0;
+      lone_judged   = 0;
       errors        = 0;
       messages      = 0;
       grants        = 0;
@@ -395,11 +411,11 @@ package reference_model_pkg;
       epoch_config.push_back(initial_config);
       epoch_begin.push_back(now);
       epoch_settle.push_back(now);
-      for (int s = 0; s < SOURCES; s++) begin
+      for (int s = 0; s < SOURCES; s++)
         pending[s].delete();
-        wait_cycles[s] = 0;
-        starvation_reported[s] = 0;
-      end
+      lone_source = -1;
+      for (int b = 0; b < 4; b++)
+        bank_acks[b].delete();
       pending_total = 0;
       for (int d = 0; d < DESTINATIONS; d++) begin
         pending_to_dest[d] = 0;
@@ -613,6 +629,7 @@ package reference_model_pkg;
       end
       entry.word     = word;
       entry.accepted = now;
+      lone_start(source, word);
       pending[source].push_back(entry);
       pending_to_dest[word.dest]++;
       pending_total++;
@@ -664,7 +681,10 @@ package reference_model_pkg;
       dest = int'(request.word.dest);
       pending_to_dest[dest]--;
       pending_total--;
-      wait_cycles[source] = 0;
+      if (source == lone_source) begin
+        lone_judged++;
+        lone_source = -1;
+      end
       last_latency[source] = int'(now - request.accepted);
       last_path[source]    = int'(word.path);
       grants++;
@@ -998,6 +1018,9 @@ package reference_model_pkg;
       ack_event.dest  = dest;
       ack_event.count = count;
       ack_events.push_back(ack_event);
+      bank_acks[dest % 4].push_back(now);
+      if (lone_source >= 0 && dest % 4 == lone_bank)
+        lone_takes++;
 
       e2e_used[dest] = e2e_used[dest] < count ? 0 : e2e_used[dest] - count;
       if (ordered && ordered_count[dest] > 0) begin
@@ -1123,6 +1146,54 @@ package reference_model_pkg;
       return 0;
     endfunction
 
+    // -------------------------------------------------------------------------
+    // Wait of a request in an otherwise idle block
+    // -------------------------------------------------------------------------
+
+    // The interface bounds the wait of an eligible request in an idle block:
+    // REQUEST_LATENCY cycles from its sampling edge, and one cycle more for
+    // each acknowledge that takes its bank from it. An acknowledge takes its
+    // bank for one cycle at most, and merging ones share that cycle, so each
+    // acknowledge for the bank sampled from ACK_TAKE - REQUEST_LATENCY cycles
+    // before the request on counts one cycle. Under a stream of
+    // acknowledges that do not merge, which holds the bank until it pauses,
+    // the bound is the grant cycle after the last acknowledge's latest take.
+    // The request is judged only while it is the only one accepted and not
+    // granted, and eligible in every cycle since it was sampled. While
+    // requests of other sources are in the block, the interface leaves the
+    // order between sources free and states no bound on the wait, so only
+    // the drain at the end of each test judges it.
+    function void lone_start(int source, request_t word);
+      if (pending_total > 0) begin
+        lone_source = -1;
+        return;
+      end
+      lone_source   = source;
+      lone_accepted = now;
+      lone_bank     = int'(word.dest[1:0]);
+      lone_takes    = 0;
+      foreach (bank_acks[lone_bank][i])
+        if (bank_acks[lone_bank][i] >= now - (ACK_TAKE - REQUEST_LATENCY))
+          lone_takes++;
+    endfunction
+
+    function void lone_check();
+      longint waited;
+      if (lone_source < 0)
+        return;
+      if (pending[lone_source].size() != 1 || pending_total != 1 || head_blocked(lone_source)) begin
+        lone_source = -1;
+        return;
+      end
+      waited = now - lone_accepted + 1;
+      if (waited > REQUEST_LATENCY + lone_takes) begin
+        fail($sformatf("source %0d's request to dest %0d, accepted at cycle %0d into an idle block and eligible since, has waited %0d cycles, more than %0d with %0d acknowledges for bank %0d",
+                       lone_source, pending[lone_source][0].word.dest, lone_accepted, waited,
+                       REQUEST_LATENCY, lone_takes, lone_bank));
+        lone_source = -1;
+      end
+    endfunction
+
     function void end_cycle();
       longint keep_from;
       keep_from = oldest_pending() - SCORE_EARLY - FEEDBACK_DELAY - 1;
@@ -1142,18 +1213,10 @@ package reference_model_pkg;
       if (!core_ready)
         return;
 
-      for (int s = 0; s < SOURCES; s++) begin
-        if (pending[s].size() == 0 || head_blocked(s)) begin
-          wait_cycles[s] = 0;
-          continue;
-        end
-        wait_cycles[s]++;
-        if (wait_cycles[s] > STARVATION_LIMIT && !starvation_reported[s]) begin
-          starvation_reported[s] = 1;
-          fail($sformatf("source %0d has waited %0d cycles with its request to dest %0d eligible",
-                         s, wait_cycles[s], pending[s][0].word.dest));
-        end
-      end
+      for (int b = 0; b < 4; b++)
+        while (bank_acks[b].size() > 0 && bank_acks[b][0] < now - (ACK_TAKE - REQUEST_LATENCY))
+          void'(bank_acks[b].pop_front());
+      lone_check();
 
       if (!retries_possible) begin
         int limit = limit_bound(now - STATE_WINDOW, now, 0, 0, 0);

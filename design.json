@@ -31,7 +31,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=ordered_gaps,two_source_gaps",
-                 "+test=credit_exhaustion,pool_resize,vc_fairness", "+test=e2e_limit,incast,ack_bank_take,ack_forwarding",
+                 "+test=credit_exhaustion,pool_resize,vc_fairness", "+test=e2e_limit,incast,ack_bank_take,ack_stream,ack_forwarding",
                  "+test=resets,reset_edges,late_ack", "+test=feedback_burst", "+test=registers",
                  "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },

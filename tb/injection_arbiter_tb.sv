@@ -139,6 +139,7 @@ module injection_arbiter_tb;
   longint       test_deadline;
   int           grants_at_start;
   int           choices_at_start;
+  int           lone_at_start;
   int           errors_at_start;
 
   typedef enum int {CORE_RESET, CORE_SWEEP, CORE_READY} core_state_t;
@@ -3001,7 +3002,8 @@ module injection_arbiter_tb;
   // Run: acknowledges taking a bank from its requests
   // ===========================================================================
 
-  localparam int ACK_TAKE = 13;
+  // ACK_TAKE, the cycles from an acknowledge's sampling edge to the grant
+  // cycle that it takes, comes from the reference model's package.
 
   // Cycles from first to last in which the bank had no grant
   task automatic bank_skips(int bank, longint first, longint last, output longint skips [$]);
@@ -3117,6 +3119,178 @@ module injection_arbiter_tb;
     wait_requests(400, "acknowledge take");
     minimum_grants = 200;
     drain(3000, "acknowledge take");
+  endtask
+
+  // ===========================================================================
+  // Run: a stream of acknowledges that do not merge, one per cycle for one bank
+  // ===========================================================================
+
+  // Longer than the 200 cycles that the reference model once allowed any
+  // eligible request to wait
+  localparam int STREAM_ACKS   = 260;
+  localparam int STREAM_LONE   = 40;
+  localparam int STREAM_BURST  = 3;
+  localparam int SPARSE_ACKS   = 30;
+  localparam int SPARSE_GAP    = 3;
+  localparam int STREAM_SOURCE = 0;
+
+  // Acknowledges of one packet each, taken in turns from every group held on
+  // the bank. A group is used again only after STREAM_APART others, more
+  // than the acknowledge queue holds, so that none of them merges.
+  localparam int STREAM_APART = 4;
+
+  function automatic void stream_keys(int bank, int count, output int keys [$]);
+    int held [int];
+    bit added = 1'b1;
+    keys.delete();
+    foreach (link_packets[key])
+      if ((key & 'h1FF) % 4 == bank)
+        held[key] = link_packets[key].size();
+    while (keys.size() < count && added) begin
+      added = 1'b0;
+      foreach (held[key]) begin
+        bit recent = 1'b0;
+        for (int i = keys.size() - STREAM_APART; i < keys.size(); i++)
+          if (i >= 0 && keys[i] == key)
+            recent = 1'b1;
+        if (keys.size() < count && held[key] > 0 && !recent) begin
+          keys.push_back(key);
+          held[key]--;
+          added = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // count acknowledges for the bank, sampled gap cycles apart from first on
+  function automatic void send_stream(int bank, int count, int gap, longint first, string what);
+    int keys [$];
+    stream_keys(bank, count, keys);
+    if (keys.size() < count) begin
+      model.fail($sformatf("%s: only %0d packets of bank %0d held for a stream of %0d", what,
+                           keys.size(), bank, count));
+      return;
+    end
+    foreach (keys[i])
+      send_ack(keys[i] & 'h1FF, (keys[i] >> 9) & 'hF, keys[i][13], 1, first + gap * i);
+  endfunction
+
+  // A request of STREAM_SOURCE sampled at the given cycle, which must find the
+  // block otherwise idle, so that the reference model judges its wait
+  task automatic lone_request(int dest, longint sampled, int timeout, string what,
+                              output longint granted_at);
+    int judged = model.lone_judged;
+    send_request(STREAM_SOURCE, random_request(dest, 1'b0), sampled);
+    wait_source(STREAM_SOURCE, timeout, what);
+    granted_at = accepted_cycle[STREAM_SOURCE] + model.last_latency[STREAM_SOURCE];
+    if (accepted_cycle[STREAM_SOURCE] != sampled)
+      model.fail($sformatf("%s: the request was sampled at cycle %0d, expected %0d", what,
+                           accepted_cycle[STREAM_SOURCE], sampled));
+    else if (model.lone_judged != judged + 1)
+      model.fail($sformatf("%s: the request did not find the block otherwise idle, so its wait was not judged", what));
+  endtask
+
+  task automatic test_ack_stream();
+    int     bank = 2;
+    longint first;
+    longint last;
+    longint lone;
+    longint granted_at;
+    longint skips [$];
+    int     held_cycles;
+    write_settled(E2E_LIMIT_ADDRESS, 32'hFF);
+    auto_credit  = 1'b1;
+    credit_delay = 2;
+    auto_ack     = 1'b0;
+
+    // Six sources backlogged to the bank's 128 destinations until the
+    // packets of every stream below are held
+    dest_pool.delete();
+    for (int d = bank; d < DESTINATIONS; d += 4)
+      dest_pool.push_back(d);
+    generator_sources.delete();
+    for (int s = 2; s < 8; s++)
+      generator_sources.push_back(s);
+    generator_percent = 100;
+    ordered_percent   = 30;
+    class_limit       = 2;
+    feedback_percent  = 0;
+    generator_on      = 1'b1;
+    while (link_total < 2 * STREAM_ACKS + SPARSE_ACKS + 20 && cycle < test_start + 2000)
+      @(cycle_done);
+
+    // With requests to the bank in every cycle, the stream leaves it no
+    // cycle for them from the first acknowledge's take, no later than
+    // ACK_TAKE cycles after it is sampled, to the last one's. Each
+    // acknowledge takes exactly one grant cycle of the bank.
+    first = cycle + 4;
+    last  = first + STREAM_ACKS - 1;
+    send_stream(bank, STREAM_ACKS, 1, first, "stream with requests waiting");
+    bank_skips(bank, first, last + 2 * ACK_TAKE, skips);
+    held_cycles = 0;
+    foreach (skips[i])
+      if (skips[i] >= first + ACK_TAKE && skips[i] <= last)
+        held_cycles++;
+    $display("stream with requests waiting: %0d acknowledges sampled at 0 to %0d, bank %0d skipped %0d grant cycles from %0d to %0d",
+             STREAM_ACKS, last - first, bank, skips.size(),
+             skips.size() > 0 ? skips[0] - first : -1, skips.size() > 0 ? skips[$] - first : -1);
+    if (held_cycles != last - first - ACK_TAKE + 1)
+      model.fail($sformatf("stream with requests waiting: bank %0d had %0d grants from cycle %0d to %0d, which the stream held",
+                           bank, last - first - ACK_TAKE + 1 - held_cycles, ACK_TAKE, last - first));
+    if (skips.size() != STREAM_ACKS || (skips.size() > 0 && skips[$] > last + ACK_TAKE))
+      model.fail($sformatf("stream with requests waiting: bank %0d skipped %0d grant cycles, the last at %0d, expected %0d, the last by %0d",
+                           bank, skips.size(), skips.size() > 0 ? skips[$] - first : -1, STREAM_ACKS,
+                           last + ACK_TAKE - first));
+    generator_on = 1'b0;
+    wait_requests(400, "stream with requests waiting");
+    wait_acks();
+    wait_cycles(20);
+
+    // Three requests picked as the stream starts keep three acknowledges
+    // waiting, which then take the bank in every cycle. They are granted,
+    // and a lone request sampled later waits until the stream pauses. The
+    // reference model holds it to REQUEST_LATENCY cycles plus one for each
+    // acknowledge that could take its bank, which lets it be granted no later
+    // than the grant cycle after the last acknowledge's take.
+    first = cycle + 4;
+    last  = first + STREAM_ACKS - 1;
+    lone  = first + STREAM_LONE;
+    send_stream(bank, STREAM_ACKS, 1, first, "lone request in a stream");
+    for (int k = 0; k < STREAM_BURST; k++)
+      send_request(8 + k, random_request(4 * (10 + k) + bank, 1'b0), first);
+    fork
+      lone_request(4 * 101 + bank, lone, STREAM_ACKS + 100, "lone request in a stream", granted_at);
+      begin
+        wait_until(lone - 1);
+        for (int k = 0; k < STREAM_BURST; k++)
+          if (!source_idle(8 + k))
+            model.fail($sformatf("lone request in a stream: source %0d, picked as the stream started, was not granted by cycle %0d",
+                                 8 + k, STREAM_LONE - 1));
+      end
+    join
+    $display("lone request in a stream: sampled at %0d, granted at %0d after %0d cycles, acknowledges sampled at 0 to %0d",
+             lone - first, granted_at - first, granted_at - lone, last - first);
+    if (granted_at <= last || granted_at > last + ACK_TAKE + 1)
+      model.fail($sformatf("lone request in a stream: granted at %0d, expected after the stream and by %0d",
+                           granted_at - first, last + ACK_TAKE + 1 - first));
+    wait_requests(100, "lone request in a stream");
+    wait_acks();
+    wait_cycles(20);
+
+    // Acknowledges SPARSE_GAP cycles apart find the bank free, so none waits
+    // and none may take the bank from a lone request.
+    first = cycle + 4;
+    last  = first + SPARSE_GAP * (SPARSE_ACKS - 1);
+    lone  = first + 10;
+    send_stream(bank, SPARSE_ACKS, SPARSE_GAP, first, "lone request in a sparse stream");
+    lone_request(4 * 102 + bank, lone, SPARSE_GAP * SPARSE_ACKS + 100, "lone request in a sparse stream",
+                 granted_at);
+    $display("lone request in a sparse stream: sampled at %0d, granted at %0d after %0d cycles, acknowledges every %0d cycles at 0 to %0d",
+             lone - first, granted_at - first, granted_at - lone, SPARSE_GAP, last - first);
+    wait_acks();
+
+    minimum_grants = 2 * STREAM_ACKS;
+    drain(3000, "acknowledge stream");
   endtask
 
   // ===========================================================================
@@ -3444,6 +3618,7 @@ module injection_arbiter_tb;
     test_deadline    = cycle + test_limit(name);
     grants_at_start  = model.grants;
     choices_at_start = model.exact_choices;
+    lone_at_start    = model.lone_judged;
     errors_at_start  = model.errors;
     random_state     = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
@@ -3487,6 +3662,7 @@ module injection_arbiter_tb;
       "pool_resize":       test_pool_resize();
       "reset_edges":       test_reset_edges();
       "ack_bank_take":     test_ack_bank_take();
+      "ack_stream":        test_ack_stream();
       "ack_forwarding":    test_ack_forwarding();
       default:             model.fail($sformatf("unknown test %s", name));
     endcase
@@ -3499,8 +3675,9 @@ module injection_arbiter_tb;
     check_counters("end of test");
     if (grants < minimum_grants)
       model.fail($sformatf("only %0d grants in the test, at least %0d expected", grants, minimum_grants));
-    $display("grants %0d, exact path checks %0d, cycles %0d", grants,
-             model.exact_choices - choices_at_start, cycle - test_start);
+    $display("grants %0d, exact path checks %0d, lone waits judged %0d, cycles %0d", grants,
+             model.exact_choices - choices_at_start, model.lone_judged - lone_at_start,
+             cycle - test_start);
     errors = model.errors - errors_at_start;
     if (errors == 0)
       $display("test %s passed", test_name);

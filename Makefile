@@ -23,9 +23,15 @@ include model/model.mk
 # Testbench
 # -----------------------------------------------------------------------------
 
-.PHONY: bench
+.PHONY: bench bench-fault
 bench:
 	bash tests/run_bench.sh
+
+# The stream run fails on a copy of the RTL whose acknowledges hold their bank
+# while they wait, on the reference model's bound of a lone request's wait,
+# and on the unchanged RTL with the model's former 200-cycle check put back.
+bench-fault:
+	bash tests/bench_fault.sh
 
 # -----------------------------------------------------------------------------
 # Sign-off runs

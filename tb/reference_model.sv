@@ -1190,6 +1190,7 @@ package reference_model_pkg;
         fail($sformatf("source %0d's request to dest %0d, accepted at cycle %0d into an idle block and eligible since, has waited %0d cycles, more than %0d with %0d acknowledges for bank %0d",
                        lone_source, pending[lone_source][0].word.dest, lone_accepted, waited,
                        REQUEST_LATENCY, lone_takes, lone_bank));
+        lone_judged++;
         lone_source = -1;
       end
     endfunction

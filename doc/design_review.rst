@@ -242,8 +242,16 @@ this table was last updated at.
        non-merging stream on one bank remains a limit, stated in the
        interface specification, since one read port serves one lane a cycle.
      - ``+test=workload``, ``+test=latency`` with a merging acknowledge on
-       the request's bank every cycle.
-     - 1.913 grants per cycle, 9 cycles
+       the request's bank every cycle. ``+test=ack_stream``: 260
+       acknowledges that do not merge, one per cycle for one bank. With
+       requests waiting, the bank has no grant from 13 cycles after the
+       first acknowledge to the last, and loses exactly one grant cycle to
+       each. A lone request sampled during such a stream waits until it
+       pauses, 230 cycles, and the reference model holds it to 9 cycles
+       plus one for each acknowledge for its bank, which ``make
+       bench-fault`` shows failing on a copy whose acknowledges hold their
+       bank while they wait.
+     - 1.913 grants per cycle, 9 cycles, stream passes
    * - R16
      - Destination 37 has an ordered count of zero. Source 0's ordered packet
        P is picked, and source 1's ordered packet Q to 37 is picked three

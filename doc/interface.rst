@@ -236,7 +236,10 @@ Grants
 
 Every source's grants leave in the order of its requests. Between sources the
 order is free: the grant arbiter is round-robin, and a source whose first
-scored request is eligible is granted within 16 cycles. Sources whose first
+scored request is eligible is granted within 16 cycles. The 16 cycles count
+from the cycle in which the request is first scored, which the ports do not
+show, and no bound is given on the time until then while requests of other
+sources wait for its bank or for the request lanes. Sources whose first
 scored requests wait on one VC are granted on it in turns. While VC v has
 fewer than two credits available, a first scored request on v is passed over
 if another source whose last grant is older waits on v, so that a VC with one
@@ -269,9 +272,12 @@ grants of requests to that bank therefore skip exactly one cycle, 13 cycles
 after the edge that samples the acknowledge.
 A stream of acknowledges that do not merge, one per cycle for one bank,
 therefore leaves that bank no cycle for requests, and requests to it wait
-until the stream pauses. The latency of 10 cycles with an acknowledge for the
-request's bank in every cycle holds when those acknowledges merge, as the
-coalesced acknowledges of one destination and path do.
+until the stream pauses. It holds the bank from the first cycle in which
+three of its acknowledges wait: an acknowledge that finds its bank free of
+requests takes that cycle as it arrives and does not wait. The latency of 10
+cycles with an acknowledge for the request's bank in every cycle holds when
+those acknowledges merge, as the coalesced acknowledges of one destination
+and path do.
 
 Feedback
 --------

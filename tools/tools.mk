@@ -70,6 +70,11 @@ FLOW_INPUTS = test -n "$(LAYPNR)" && mkdir -p $(FLOW_RESULTS) && \
     rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc; \
   fi
 
+# The ECO repairs only the hold endpoints under the margin. By default
+# laypnr also pads endpoints that meet it narrowly, which cost 1,335 buffers
+# for 5 endpoints under the margin on the routed block.
+ECO_HOLD_OPTIONS := -hold_missed_only
+
 FLOW_MAKE = $(FLOW_INPUTS) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   PLATFORM=$(FLOW_PLATFORM) \

@@ -71,6 +71,10 @@ export SETUP_SLACK_MARGIN     = 0
 # flat reads hold a few ps worse again.
 export HOLD_SLACK_MARGIN      = 12
 
+# The ECO repairs hold with 4 ps more, because sign-off's extraction read
+# register-to-register hold up to 3.7 ps worse than the router's at FF.
+export ECO_HOLD_GUARD         = 4
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------

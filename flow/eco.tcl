@@ -7,10 +7,16 @@ set constraints $::env(ECO_CONSTRAINTS)
 set report      $::env(REPORTS_DIR)/6_0_eco.rpt
 set drc_report  $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
-# Setup is read at SS and hold at FF, in each sign-off mode.
+# Setup is read at SS and hold at FF, in each sign-off mode. Hold has modes
+# of its own with the fast corner alone, because the port budgets' reference
+# register is chosen over every corner loaded in the mode, and sign-off loads
+# one corner at a time. With both corners in one mode, hold on port paths read
+# up to 9 ps better than sign-off reads it.
 set modes {func shift}
+array set setup_mode  {func func shift shift}
 array set setup_scene {func slow shift shift_slow}
-array set hold_scene  {func fast shift shift_fast}
+array set hold_mode   {func func_hold shift shift_hold}
+array set hold_scene  {func func_hold_fast shift shift_hold_fast}
 
 # -----------------------------------------------------------------------------
 # Procedures
@@ -42,12 +48,15 @@ proc slack_figures {scene side margin} {
 
 # Setup at SS and hold at FF of every mode
 proc mode_figures {} {
-  global modes setup_scene hold_scene
+  global modes setup_mode setup_scene hold_mode hold_scene
   set figures {}
   foreach mode $modes {
+    set_mode $setup_mode($mode)
     dict set figures $mode setup [slack_figures $setup_scene($mode) max $::env(SETUP_SLACK_MARGIN)]
+    set_mode $hold_mode($mode)
     dict set figures $mode hold  [slack_figures $hold_scene($mode) min $::env(HOLD_SLACK_MARGIN)]
   }
+  set_mode func
   return $figures
 }
 
@@ -144,6 +153,12 @@ define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 read_sdc -mode shift $constraints/shift.sdc
 set_propagated_clock [all_clocks]
+foreach mode $modes {
+  set_mode $hold_mode($mode)
+  define_scene $hold_scene($mode) -mode $hold_mode($mode) -liberty $::env(FAST_LIB_FILES)
+  read_sdc -mode $hold_mode($mode) $constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
 set_mode func
 
 # -----------------------------------------------------------------------------
@@ -173,7 +188,7 @@ set original_pins  [net_pins $block]
 set changes {}
 set state $original_cells
 foreach mode $modes {
-  set_mode $mode
+  set_mode $setup_mode($mode)
 
   repair_design
   set next [cell_state $block]
@@ -186,7 +201,9 @@ foreach mode $modes {
   lappend changes [list "setup" $mode {*}[cell_changes $state $next]]
   set state $next
 
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_mode $hold_mode($mode)
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_GUARD)}] \
+    {*}$::env(ECO_HOLD_OPTIONS)
   set next [cell_state $block]
   lappend changes [list "hold" $mode {*}[cell_changes $state $next]]
   set state $next
@@ -298,7 +315,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 set lines {}
 lappend lines "ECO of [file join $source_dir 6_final.odb]"
-lappend lines "Margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps"
+lappend lines "Margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps, repaired to $::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_GUARD) ps"
 lappend lines ""
 lappend lines "Slack (ps) before the ECO and after its routing, with extracted parasitics"
 lappend lines ""

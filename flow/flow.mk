@@ -47,7 +47,7 @@ CTS_FILES       := flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_re
 GRT_FILES       := flow/config.mk flow/global_route_layers.tcl flow/global_route_outputs.tcl flow/timing_report.tcl
 ROUTE_FILES     := flow/config.mk
 FINAL_FILES     := flow/config.mk flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
-ECO_FILES       := flow/config.mk flow/eco.tcl flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
+ECO_FILES       := flow/config.mk tools/tools.mk flow/eco.tcl flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
                    flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
 
 .PHONY: floorplan place-gp place cts global-route route final eco check-floorplan check-floorplan-gp \
@@ -165,7 +165,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.inputs
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_CONSTRAINTS=$(abspath constraints)
+	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_CONSTRAINTS=$(abspath constraints) \
+	  ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 	$(ECO_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(ECO_DEF) \
 	  IMAGE_FILE=$(ECO_IMAGE) $(OPENROAD) -no_init -exit flow/save_image.tcl

@@ -16,7 +16,7 @@ HANDOFF_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_SDC          := $(HANDOFF_WORK)/func_views.sdc
 
 # Routed database, GDS and DEF that every view is written from
-HANDOFF_SOURCE       := $(FLOW_RESULTS)/6_final
+HANDOFF_SOURCE       := $(ECO_RESULTS)/6_final
 HANDOFF_DATABASE     := $(HANDOFF_SOURCE).odb
 HANDOFF_GDS          := $(HANDOFF_SOURCE).gds
 HANDOFF_DEF          := $(HANDOFF_SOURCE).def

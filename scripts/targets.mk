@@ -9,7 +9,7 @@ TARGETS_SOURCES ?= $(FLOW_RESULTS)/power_sources.csv
 KIT_KLAYOUT     := $(FLOW_HOME)/platforms/asap7/KLayout
 
 .PHONY: check-targets check-targets-fault check-gds-layers check-gds-layers-fault \
-        report-clock-trees report-clock-trees-fault
+        report-clock-trees report-clock-trees-fault report-clock-crossings
 
 # A fault case: log name, command, and the line that the failure must print.
 # The command must exit non-zero, and on that item.
@@ -95,3 +95,20 @@ report-clock-trees-fault: $(FLOW_STAMPS)/place.done
 	$(call expect_failure,clock_parasitics,CHECK_DEF=$(TARGETS_DEF) \
 	  CHECK_SPEF=tests/cases/clock_trees_unannotated.spef $(CLOCK_REPORT),FAIL  clk tree: [0-9]* clock drivers without parasitics)
 	@echo "$@: the case failed as it must"
+
+# -----------------------------------------------------------------------------
+# Paths between the two clocks
+# -----------------------------------------------------------------------------
+
+# Worst setup at SS and hold at FF between clk and aclk on the ECO's layout,
+# which bound the skew that the top may leave between the two clock pins
+report-clock-crossings: $(FLOW_STAMPS)/eco.done
+	@mkdir -p $(TARGETS_DIR)
+	@for corner in SS FF; do \
+	  CROSSING_CORNER=$$corner CROSSING_RESULTS=$(ECO_RESULTS) \
+	  CROSSING_LIBRARIES=$(PLATFORM_DIR)/lib/NLDM \
+	  CROSSING_MEMORY_LIBRARY=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
+	  $(PNR_RUN) scripts/report_clock_crossings.tcl > $(TARGETS_DIR)/clock_crossings_$$corner.log 2>&1 || \
+	    { tail -20 $(TARGETS_DIR)/clock_crossings_$$corner.log; exit 1; }; \
+	  echo "$$corner:"; sed -n '/^from /,$$p' $(TARGETS_DIR)/clock_crossings_$$corner.log; \
+	done

@@ -32,7 +32,8 @@ FLOORPLAN_FILES := flow/config.mk flow/outline.tcl flow/footprint.tcl flow/pins.
                    $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
 PLACE_GP_FILES  := flow/config.mk flow/global_place_outputs.tcl flow/scan_stitch.tcl
 PLACE_FILES     := flow/config.mk flow/detail_place_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
-CTS_FILES       := flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/timing_report.tcl
+CTS_FILES       := flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl \
+                   flow/timing_report.tcl
 GRT_FILES       := flow/config.mk flow/global_route_layers.tcl flow/global_route_outputs.tcl flow/timing_report.tcl
 ROUTE_FILES     := flow/config.mk
 FINAL_FILES     := flow/config.mk flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl

@@ -480,6 +480,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $stream
 
+# The clock tree stage reorders the chains and rewrites the chain file, so the
+# order of the placed netlist is kept under the stage's own name.
+file copy -force $chain_file [file join $::env(RESULTS_DIR) 3_scan_chains.csv]
+
 # -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------

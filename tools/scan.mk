@@ -7,7 +7,9 @@ CELL_MODELS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MEMORY_MODEL   := sim/fakeregfile_128x64.sv
 
 SCAN_NETLIST    = $(FLOW_RESULTS)/3_place.v
-SCAN_CHAINS     = $(FLOW_RESULTS)/scan_chains.csv
+# The chains are reordered once the clock tree is built, so a placement
+# netlist is checked against the order kept from the stitch.
+SCAN_CHAINS     = $(FLOW_RESULTS)/$(if $(filter 3_%,$(notdir $(SCAN_NETLIST))),3_,)scan_chains.csv
 SCAN_SHIFT_DIR := build/scan_shift
 SCAN_FAULT_DIR := build/scan_shift_fault
 XCHECK_DIR     := build/xcheck

@@ -125,9 +125,13 @@ def classify(name, ports, cells, drivers, loads):
         return "output port", None
     if any(cells[cell][0].startswith(MEMORY_CELL) for cell, pin in ends):
         return "memory input", None
-    if all(pin == "SI" for cell, pin in ends) and cells[origin][0].startswith("SDF"):
+    if all(pin == "SI" for cell, pin in ends) and cells[origin][0].startswith(("SDF", "DLL")):
         return "scan shift", None
-    return "functional", None
+    return "functional", register_group(origin)
+
+
+def register_group(name):
+    return re.sub(r"\$.*$", "", re.sub(r"\[\d+\]", "[]", name))
 
 
 # -----------------------------------------------------------------------------
@@ -138,6 +142,7 @@ def main():
     parser = argparse.ArgumentParser(description="Count the hold buffers of a netlist by path class.")
     parser.add_argument("netlist")
     parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold buffers")
+    parser.add_argument("--sources", type=int, default=5, help="launching register groups listed for functional paths")
     args = parser.parse_args()
 
     ports, cells, drivers, loads = read_netlist(args.netlist)
@@ -148,10 +153,13 @@ def main():
 
     by_class = collections.Counter()
     by_port = collections.Counter()
+    by_source = collections.Counter()
     for name in holds:
         kind, group = classify(name, ports, cells, drivers, loads)
         by_class[kind] += 1
-        if group:
+        if kind == "functional":
+            by_source[group] += 1
+        elif group:
             by_port[group] += 1
 
     # Shift paths that carry a hold buffer, from a scan flop's QN to the next SI
@@ -180,6 +188,10 @@ def main():
     print(f"{'input port':<16} {'buffers':>8}")
     for group, count in sorted(by_port.items(), key=lambda item: (-item[1], item[0])):
         print(f"{group:<16} {count:>8}")
+    print()
+    print(f"{'functional, from':<50} {'buffers':>8}")
+    for group, count in sorted(by_source.items(), key=lambda item: (-item[1], item[0]))[:args.sources]:
+        print(f"{group:<50} {count:>8}")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_tree_repair.tcl    Memory clocks, clock balance and timing repair
+# clock_tree_repair.tcl    Memory and port clocks, scan order, timing repair
 # =============================================================================
 
 source [file join [file dirname [info script]] timing_report.tcl]
@@ -193,6 +193,228 @@ while {$chain < $chain_limit && $gap > $step / 2} {
 }
 if {$gap > $step} {
   error [format "aclk is still %.1f ps ahead of clk after %d chain buffers" $gap $chain]
+}
+
+# -----------------------------------------------------------------------------
+# Port registers on early taps
+# -----------------------------------------------------------------------------
+
+# Registers fed from an input through buffers alone hold against a budget of
+# -min 0 from the mean arrival. The port registers of each leaf move to a
+# buffer of their own, which climbs the tree one buffer a round while every
+# register on it stays inside the window. The SS window keeps 18 ps of the
+# sign-off's limit (5% of the period) for routing, and the FF window bounds
+# the hold that the paths leaving these registers lose. Only buffers are
+# climbed, so that no clock gate is bypassed, and a tap that cannot climb is
+# taken out again. Most aclk registers are port registers, and moving them
+# would move the aclk mean with them, so only clk registers are tapped.
+set port_tap_window   {slow 40.0 fast 20.0}
+set port_tap_limit    3
+set port_tap_skipped  {clk aclk rst_n aresetn scan_en test_mode}
+
+proc output_net_of {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Input net of the buffer that drives a net, or NULL
+proc buffer_input_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc move_clock_pins {names net} {
+  foreach name $names {
+    set clock_pin [$::port_register($name) findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+}
+
+# clk mean by corner
+proc port_tap_means {} {
+  set means {}
+  foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  return $means
+}
+
+# Earliest and latest arrival of a tap's registers against the mean, by corner
+proc port_tap_spread {names means} {
+  set spread {}
+  foreach corner {slow fast} {
+    set mean [dict get $means $corner]
+    set times {}
+    foreach name $names {
+      lappend times [expr {[clock_arrival [get_pins $name/CLK] clk $corner] - $mean}]
+    }
+    dict set spread $corner [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  return $spread
+}
+
+# Port registers
+array unset ::port_register
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $port_tap_skipped || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set frontier [list [$bterm getNet]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set name [string map {\\ {}} [$inst getName]]
+        if {[info exists repeater($name)]} {
+          set out [output_net_of $inst]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        } elseif {[info exists register($name)] && [[$iterm getMTerm] getName] eq "D"} {
+          set ::port_register($name) $inst
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
+array unset port_leaf
+foreach name [lsort [array names ::port_register]] {
+  if {[clock_arrival [get_pins $name/CLK] clk slow] eq ""} {
+    continue
+  }
+  set net [[$::port_register($name) findITerm CLK] getNet]
+  lappend port_leaf([$net getName]) $name
+}
+
+# One tap a leaf, beside its registers
+set port_taps {}
+foreach leaf_name [lsort [array names port_leaf]] {
+  set leaf_net [$block findNet $leaf_name]
+  set tap_net  [buffer_input_net $leaf_net]
+  if {$tap_net eq "NULL"} {
+    continue
+  }
+  set names  $port_leaf($leaf_name)
+  set index  [llength $port_taps]
+  set buffer [odb::dbInst_create $block [[[$leaf_net getFirstOutput] getInst] getMaster] "port_clock_buffer_$index"]
+  set net    [odb::dbNet_create $block "port_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $net
+  move_clock_pins $names $net
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [$::port_register($name) getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}]
+  $buffer setPlacementStatus PLACED
+  lappend port_taps [list $buffer $names $leaf_name 0 1]
+}
+estimate_parasitics -placement
+
+# Taps climb, all in one round
+for {set round 0} {$round < $port_tap_limit} {incr round} {
+  set moved   {}
+  set updated {}
+  foreach entry $port_taps {
+    lassign $entry buffer names leaf_name levels free
+    set input  [$buffer findITerm A]
+    set parent [buffer_input_net [$input getNet]]
+    if {$free && $parent ne "NULL"} {
+      lappend moved [list $buffer [$input getNet]]
+      $input disconnect
+      $input connect $parent
+      incr levels
+    } else {
+      set free 0
+    }
+    lappend updated [list $buffer $names $leaf_name $levels $free]
+  }
+  set port_taps $updated
+  if {[llength $moved] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+
+  # A tap that leaves the window goes back down and stays.
+  set means   [port_tap_means]
+  set updated {}
+  foreach entry $port_taps {
+    lassign $entry buffer names leaf_name levels free
+    set back [lsearch -exact -index 0 $moved $buffer]
+    if {$back >= 0} {
+      set spread [port_tap_spread $names $means]
+      if {[lindex [dict get $spread slow] 0] < -[dict get $port_tap_window slow] || \
+          [lindex [dict get $spread fast] 0] < -[dict get $port_tap_window fast]} {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $moved $back 1]
+        incr levels -1
+        set free 0
+      }
+    }
+    lappend updated [list $buffer $names $leaf_name $levels $free]
+  }
+  set port_taps $updated
+  estimate_parasitics -placement
+}
+
+# Taps that stayed at their leaf's depth go, and so do leaves left empty.
+set updated {}
+foreach entry $port_taps {
+  lassign $entry buffer names leaf_name levels free
+  set leaf_net [$block findNet $leaf_name]
+  if {$levels == 0} {
+    move_clock_pins $names $leaf_net
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    continue
+  }
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
+    odb::dbNet_destroy $leaf_net
+  }
+  lappend updated $entry
+}
+set port_taps $updated
+estimate_parasitics -placement
+
+set port_count 0
+foreach entry $port_taps {
+  incr port_count [llength [lindex $entry 1]]
+}
+puts "Port register taps: $port_count of [array size ::port_register] port registers on [llength $port_taps] taps (clk only)"
+set means [port_tap_means]
+foreach entry $port_taps {
+  lassign $entry buffer names leaf_name levels free
+  set spread [port_tap_spread $names $means]
+  puts [format "  %-22s %3d registers, up %d, %-24s SS %+6.1f to %+6.1f ps, FF %+6.1f to %+6.1f ps" \
+    [$buffer getName] [llength $names] $levels [[[$buffer findITerm A] getNet] getName] \
+    {*}[dict get $spread slow] {*}[dict get $spread fast]]
 }
 
 # Supplies of the new clock cells

@@ -358,6 +358,15 @@ common load enable are clocked through ICG cells, whose test enable is
 ``scan_en`` to let all registers shift. In ``test_mode`` the synchronized
 resets are held off, so that scan alone sets every register.
 
+The chains are stitched by location after global placement, which sets
+their members, their single change of clock and their pins. Once the clock
+trees are built, each chain is reordered within each clock segment so that
+it follows its tree one branch at a time, the branch with the latest clock
+at FF first. Neighbours in a chain then share a leaf buffer or a near
+ancestor, and a shift path seldom captures later than it launches, so it
+needs no hold buffer. The chain file that the scan shift check reads holds
+this order.
+
 Floorplan
 =========
 
@@ -572,6 +581,27 @@ every port (``shift``)                 both        10 ns   4,000        5,875 ou
 For example, the request path has 1,176 - 530 = 646 ps, less 35 ps of
 uncertainty and 35 ps of setup, which leaves 576 ps. The feedback inputs are
 the tightest, and their registers are placed closest to their pins.
+
+Hold at the ports
+-----------------
+
+Every input has a hold budget of 0 ps from the mean clock arrival. A port
+register clocked at the mean therefore needs its hold time, the 8 ps of hold
+uncertainty and the layout's 12 ps hold margin between the pin and its D
+input, which is 25 to 30 ps at FF, or about three hold buffers. The sign-off
+allows each register on a port path to be clocked up to 5% of its period
+from the mean at every corner, which is 58.8 ps on ``clk`` and 117.6 ps on
+``aclk``. Each leaf of the ``clk`` tree that clocks registers fed from an
+input through buffers alone therefore hands those registers to a buffer of
+their own, fed one buffer higher in the tree, and most of them are then
+clocked about 30 ps early at SS and 13 ps early at FF. The ``aclk``
+registers stay on their leaves, because most of them are port registers and
+would carry the ``aclk`` mean with them. A tap climbs no further than 40 ps
+from the mean at SS, which keeps 18 ps of the sign-off's limit for the
+routed clock, and 20 ps at FF. The paths that leave these registers lose at
+FF what their registers gain. Nine in ten of the request queue writes, which
+have no logic between their two registers, have at least 18 ps to spare
+above the hold margin, and the layout's hold repair covers the rest.
 
 Latency
 -------

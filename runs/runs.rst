@@ -23,11 +23,13 @@ Run    Stage reached           Cells       WNS     TNS    Hold   Overflow  DRC  
 03     routed, full sign-off   42,819      +80     0      +10.5  35 gr     0      15,939 core   `Run 03`_
 04     routed, full sign-off   45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 04`_
 05     sign-off pass           45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 05`_
+06     routed, sign-off groups 43,727      +61     0      +11.3  24 gr     n/a    15,939 core   `Run 06`_
 =====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
 eight memories, runs 02 to 05 as the sign-off command counts them, without
-taps). WNS and hold of runs 02 to 05 are the sign-off command's, with
+taps; run 06 counted from its netlist by ``scripts/hold_buffers.py``).
+WNS and hold of runs 02 to 06 are the sign-off command's, with
 extracted parasitics, at SS for setup and FF for hold, in both modes.
 Overflow is the placer's final density overflow (gp) or the global router's
 edges over the reserved capacity (gr), all with free tracks. DRC is the
@@ -39,3 +41,4 @@ trees are built.
 .. _Run 03: run03_signoff.rst
 .. _Run 04: run04_review_fixes.rst
 .. _Run 05: run05_signoff.rst
+.. _Run 06: run06_hold_by_class.rst

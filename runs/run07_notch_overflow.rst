@@ -165,9 +165,32 @@ Setup at SS is 13 ps below run 05's (+61.3 ps): the worst path now runs from
 ``u_request_intake.source[7].candidate_stored[12]``, and moved with the
 placement, not with the ECO, which changed no setup path.
 
+Whole sign-off
+==============
+
+``make signoff`` then ran in the working build folder on the layout of
+commit 59f9e8b, with the ECO and its guard. It gave ``SIGNOFF PASS``, with 29
+checks passed and 5 not applicable (frozen, antenna, rebuilt, levels,
+faults), including the outline goal, and every own check passed::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 237 s
+    PASS  ir           2 of 2 items passed, 838 s
+    SIGNOFF PASS injection_arbiter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=================================  ===============================
+Figure (sign-off)                  Run 07
+=================================  ===============================
+Setup at SS, func                  +48.3 ps
+Hold at FF, both modes             +13.4 ps (``req_data[272]``)
+IR drop, VDD and VSS               2.25% and 2.56%
+Power at the workload              60.87 mW
+Placed cells (no taps)             45,639
+Die area (``die_area_um2`` goal)   20,197 um2 (at most 20,200)
+=================================  ===============================
+
 What this run does not show
 ===========================
 
-The whole sign-off was not run on these layouts, only its slack group on the
-last two. The overflow experiments were judged at global route, and the
-experiments other than the committed one were not routed in detail.
+The overflow experiments were judged at global route only. The whole
+sign-off ran in the working build folder, not in a fresh clone. 

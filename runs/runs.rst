@@ -24,13 +24,16 @@ Run    Stage reached           Cells       WNS     TNS    Hold   Overflow  DRC  
 04     routed, full sign-off   45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 04`_
 05     sign-off pass           45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 05`_
 06     ECO, sign-off slice     46,361      +61     0      +12.1  n/a       0      15,939 core   `Run 06`_
+07     sign-off pass           45,639      +48     0      +13.4  14 gr     0      15,939 core   `Run 07`_
+08     routed, sign-off groups 43,727      +61     0      +11.3  24 gr     n/a    15,939 core   `Run 08`_
 =====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
 eight memories, runs 02 to 05 as the sign-off command counts them, without
-taps, and run 06 from the flow's final cell report, also without taps). WNS
-and hold of runs 02 to 06 are the sign-off command's, with extracted
-parasitics, at SS for setup and FF for hold, in both modes.
+taps, run 06 from the flow's final cell report, also without taps, and run
+08 counted from its netlist by ``scripts/hold_buffers.py``). WNS and hold of
+runs 02 to 08 are the sign-off command's, with extracted parasitics, at SS
+for setup and FF for hold, in both modes.
 Overflow is the placer's final density overflow (gp) or the global router's
 edges over the reserved capacity (gr), all with free tracks. DRC is the
 router's checker as sign-off runs it. Hold is not judged before the clock
@@ -43,3 +46,5 @@ no overflow figure.
 .. _Run 04: run04_review_fixes.rst
 .. _Run 05: run05_signoff.rst
 .. _Run 06: run06_eco.rst
+.. _Run 07: run07_notch_overflow.rst
+.. _Run 08: run08_hold_by_class.rst

@@ -141,7 +141,13 @@ Placement and stack
 
 The block uses M1 to M7 for its signals and its power grid, and no view holds
 a shape on M8, M9 or their vias. The top has no layer above the block and
-routes around it and through the notch. The pins are on four edges.
+routes around it and through the notch. No cell, wire or via of the block
+lies in the notch. The abstract's obstructions cover the L on M1 to M7 up to
+its edges, so the top's shapes in the notch keep the kit's spacing from the
+notch edges, apart from the wires that join the notch pins. The pins are on
+four edges, in the positions of the pin order file. The scan pins stand
+where the chains start and end, so their positions follow the placement of
+the release.
 
 ======================================  ==========================================
 Edge                                    Ports
@@ -158,9 +164,20 @@ Clocks and resets
 ``clk`` (850 MHz) and ``aclk`` (425 MHz) must come from the same source,
 with each rising edge of ``aclk`` aligned with a rising edge of ``clk`` at
 the block's pins. The block times the paths between the two as synchronous,
-with no synchronizer. Skew between the two pins is seen only in the top's
-flat timing. In ``shift`` mode both clocks come from the tester at
-100 MHz.
+with no synchronizer, and takes the two rising edges as coincident at its
+pins. The worst paths between the two clocks, which
+``make report-clock-crossings`` gives, are listed below for run 09 in ps.
+
+=============  =============  ==============
+Direction      Setup at SS    Hold at FF
+=============  =============  ==============
+aclk to clk    +282.2         +28.2
+clk to aclk    +393.8         +23.5
+=============  =============  ==============
+
+The top must keep the skew between the ``clk`` and ``aclk`` pins within
+10 ps either way, so that these paths keep the block's 12 ps hold margin. In
+``shift`` mode both clocks come from the tester at 100 MHz.
 
 ``rst_n`` resets the core and ``aresetn`` the AXI4-Lite slave. Both may be
 asserted and released asynchronously, with the clocks running. Each is
@@ -256,3 +273,18 @@ Port               Dir  Width  Use
 =================  ===  =====  =================================================
 
 The top must hold ``scan_en`` and ``test_mode`` low in functional operation.
+
+Estimates
+=========
+
+The memory's timing and power come from the kit's placeholder model. Its
+Liberty view is typical only and stands in for every corner with a 10%
+derate. Sign-off takes each memory's power from that view (4.7 mW at the
+workload) and adds 2 mW, as the specification's limits give, so the eight
+memories count 53.7 mW. The figures below rest on that model and are
+estimates:
+
+- the timing of every path to or from a memory, in the Liberty views, the
+  timing reports and sign-off
+- the power at the workload, of which the memories take 53.7 mW
+- the IR drop of each rail, in sign-off and in the hand-off's reports

@@ -499,9 +499,10 @@ IR drop
 -------
 
 Static IR drop is held to 3% per rail at SS, which is 18.9 mV on each of
-``VDD`` and ``VSS``, measured from the M7 feed points. Each memory is
-assumed to draw 2 mW (3.2 mA at 0.63 V), because its model carries no
-power, and the row draws 25.4 mA per rail. The cells' power comes from the
+``VDD`` and ``VSS``, measured from the M7 feed points. Sign-off takes each
+memory's power from the kit's placeholder Liberty view (4.7 mW at the
+workload) and adds the 2 mW per memory that the limits give, so each memory
+counts 6.7 mW (10.7 mA at 0.63 V) and the row 85 mA per rail. The cells' power comes from the
 workload run at sign-off, 60.8 mW at SS in run 05 (an estimate, since it
 rests on the memories' assumed power). The drop is largest at the memory
 pins. Run 05 measured 2.24% on ``VDD`` and 2.55% on ``VSS`` from the feed

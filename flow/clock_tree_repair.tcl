@@ -401,6 +401,47 @@ foreach entry $port_taps {
   lappend updated $entry
 }
 set port_taps $updated
+
+# Clock buffers left driving nothing
+# A leaf whose registers all moved to taps is removed above, and its parent
+# can then drive nothing either. Such buffers are removed up the tree, here
+# and again after timing repair, since an unloaded clock net has no wire and
+# no parasitics.
+proc remove_idle_clock_buffers {block} {
+  set removed {}
+  set swept 1
+  while {$swept > 0} {
+    set swept 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr swept
+      }
+    }
+  }
+  puts "Clock buffers removed because they drove nothing: [llength $removed] [lrange $removed 0 9]"
+}
+remove_idle_clock_buffers $block
 estimate_parasitics -placement
 
 set port_count 0
@@ -448,6 +489,7 @@ set after_setup [llength [$block getInsts]]
 repair_timing_helper -hold
 set after_hold [llength [$block getInsts]]
 puts "Timing repair: [expr {$after_setup - $before}] cells from setup repair, [expr {$after_hold - $after_setup}] from hold repair"
+remove_idle_clock_buffers $block
 
 detailed_placement
 check_placement -verbose

@@ -51,9 +51,25 @@ The worst setup path at SS runs from
 because the port registers are clocked up to 40 ps before the mean, within
 the sign-off's 58.8 ps window.
 
+Own checks
+==========
+
+The own checks and the hand-off, run afterwards in the same clone, found a
+second fault: the clock-tree report failed on 5 clock drivers without
+parasitics::
+
+    FAIL  clk tree: 5 clock drivers without parasitics from build/flow/results/asap7_m7/injection_arbiter/eco/6_final.spef clkbuf_4_0__f_clk/Y clkbuf_4_2__f_clk/Y clkbuf_4_5__f_clk/Y
+
+Each drove a clock net with no sink and so no wire: three level-4 buffers
+whose leaves the port taps of run 08 had emptied and removed, and two leaves
+that timing repair left without sinks. The clock tree stage now removes
+buffers that drive nothing, up the tree, after the port taps and again after
+timing repair (commit cef8a06). On that layout it removed 3 and 3, and the
+clock-tree report passed.
+
 Fix
 ===
 
-The sign-off command then ran with ``--record`` on the same build, and the
-new ``runs/signoff.csv`` was committed. Run 10 repeats the release run on
-that commit.
+The sign-off command then ran with ``--record`` on the working build of
+commit cef8a06, and the new ``runs/signoff.csv`` was committed. Run 10
+repeats the release run on that commit.

@@ -8,10 +8,11 @@ set report      $::env(REPORTS_DIR)/6_0_eco.rpt
 set drc_report  $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
 # Setup is read at SS and hold at FF, in each sign-off mode. Hold has modes
-# of its own with the fast corner alone, because the port budgets' reference
-# register is chosen over every corner loaded in the mode, and sign-off loads
-# one corner at a time. With both corners in one mode, hold on port paths read
-# up to 9 ps better than sign-off reads it.
+# of its own, with the fast corner alone and the constraints written as plain
+# numbers at FF, because the port budgets' reference register is chosen over
+# every corner loaded in the session and sign-off loads one corner at a time.
+# With the project's constraints, hold on port paths read up to 9 ps better
+# than sign-off reads it.
 set modes {func shift}
 array set setup_mode  {func func shift shift}
 array set setup_scene {func slow shift shift_slow}
@@ -156,7 +157,7 @@ set_propagated_clock [all_clocks]
 foreach mode $modes {
   set_mode $hold_mode($mode)
   define_scene $hold_scene($mode) -mode $hold_mode($mode) -liberty $::env(FAST_LIB_FILES)
-  read_sdc -mode $hold_mode($mode) $constraints/$mode.sdc
+  read_sdc -mode $hold_mode($mode) $::env(ECO_HOLD_CONSTRAINTS)/$mode.sdc
   set_propagated_clock [all_clocks]
 }
 set_mode func

@@ -48,7 +48,7 @@ CTS_FILES       := flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_re
 GRT_FILES       := flow/config.mk flow/global_route_layers.tcl flow/global_route_outputs.tcl flow/timing_report.tcl
 ROUTE_FILES     := flow/config.mk
 FINAL_FILES     := flow/config.mk flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
-ECO_FILES       := flow/config.mk tools/tools.mk flow/eco.tcl flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
+ECO_FILES       := flow/config.mk tools/tools.mk flow/eco.tcl flow/handoff_constraints.tcl flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
                    flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
 
 .PHONY: floorplan place-gp place cts global-route route final eco check-floorplan check-floorplan-gp \
@@ -157,6 +157,22 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.inputs
 # ECO on the routed block
 # -----------------------------------------------------------------------------
 
+# Hold constraints of the ECO
+# The port budgets count from a reference register that the constraints
+# choose over every corner loaded in the session, while sign-off loads one
+# corner at a time. The ECO therefore times hold on the constraints written
+# as plain numbers from the routed block, in a session of one corner each, as
+# for the hand-off: $(1) the mode, $(2) setup or hold, $(3) the corner,
+# $(4) max or min.
+ECO_WORK := $(FLOW_WORK)/eco_constraints
+
+eco_hold_constraints = mkdir -p $(ECO_WORK) && \
+  HANDOFF_DATABASE=$(FLOW_RESULTS)/6_final.odb HANDOFF_THREADS=$(ECO_CORES) HANDOFF_WORK=$(ECO_WORK) \
+  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+  HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(3) HANDOFF_HOLD_CORNER=ff \
+  HANDOFF_SIDE=$(4) HANDOFF_PART=$(ECO_WORK)/$(1)_$(2).sdc HANDOFF_REPORT=$(ECO_WORK)/$(1)_$(2)_$(3).rpt \
+  $(PNR_RUN) flow/handoff_constraints.tcl > $(ECO_WORK)/$(1)_$(2).log 2>&1
+
 # The ECO writes 6_1_fill.odb of its own variant, from which the flow's final
 # steps write the database, DEF, netlist, SPEF and GDS as for the base. The
 # flow copies its SDC from the routed stage, so the base's final SDC stands
@@ -165,9 +181,12 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.inputs
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(foreach mode,func shift,$(call eco_hold_constraints,$(mode),setup,ss,max) && \
+	  $(call eco_hold_constraints,$(mode),hold,ff,min) && \
+	  cat $(ECO_WORK)/$(mode)_setup.sdc $(ECO_WORK)/$(mode)_hold.sdc > $(ECO_WORK)/$(mode).sdc &&) true
 	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_CONSTRAINTS=$(abspath constraints) \
-	  ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
+	  ECO_HOLD_CONSTRAINTS=$(abspath $(ECO_WORK)) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 	$(ECO_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(ECO_DEF) \
 	  IMAGE_FILE=$(ECO_IMAGE) $(OPENROAD) -no_init -exit flow/save_image.tcl

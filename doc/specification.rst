@@ -596,10 +596,11 @@ block alone. The two losses add up to 11 to 13 ps.
 
 The ECO stage that ends the layout flow repairs hold again on the routed
 block, with extracted parasitics, to the same 12 ps, only at the endpoints
-under it. It judges hold with the fast corner alone, as sign-off does,
-because the port budgets' reference register depends on the corners loaded.
-Its own extraction reads register-to-register hold up to 3.7 ps better than
-sign-off's, so it repairs to 16 ps in its own view. The routing loss is then
+under it. It judges hold with the fast corner alone, as sign-off does, on
+the constraints written as plain numbers from the routed block at FF,
+because the port budgets' reference register depends on the corners loaded
+in a session. Its own extraction reads register-to-register hold up to
+3.7 ps better than sign-off's, so it repairs to 16 ps in its own view. The routing loss is then
 behind the block, and a top that times it flat still finds 6 to 8 ps of hold
 at its worst endpoint.
 

@@ -306,3 +306,61 @@ if {$reshaped != [llength [array names pockets]]} {
   error "found $reshaped notch obstructions on the pin layers [array names pockets], expected one each"
 }
 puts "Notch obstruction cleared in front of the notch pins on [join [lsort [array names pockets]] {, }]"
+
+# Keep-out inside the die along the notch
+# Sign-off spaces every wire from the notch as from wide metal, 72 nm, except
+# the notch pins, which end on its edge. The pockets above hide the notch
+# from the router beside each pin, where an ECO route once put another net's
+# via 62 nm from the edge. A band 72 nm deep inside the die, on every routing
+# layer, stands in for the notch there. It is open only at the pins, 72 nm
+# to each side of them, where no other net fits.
+set band      [expr {round(0.072 * $dbu)}]
+set die_xmax  [$die_box xMax]
+set die_ymax  [$die_box yMax]
+set notch_x0  [expr {round($step_x * $dbu)}]
+set notch_y0  [expr {round($step_y * $dbu)}]
+set openings_x {}
+set openings_y {}
+foreach row $pin_order {
+  lassign $row name edge
+  if {$edge ni {notch_x notch_y}} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  if {$edge eq "notch_x"} {
+    lappend openings_y [list [expr {[$box yMin] - $band}] [expr {[$box yMax] + $band}]]
+  } else {
+    lappend openings_x [list [expr {[$box xMin] - $band}] [expr {[$box xMax] + $band}]]
+  }
+}
+set band_pieces 0
+for {set level 2} {$level <= 7} {incr level} {
+  set layer [$tech findLayer M$level]
+
+  # Upright edge, from the lower band to the top of the die
+  set from $notch_y0
+  foreach opening [lsort -integer -index 0 $openings_y] {
+    lassign $opening low high
+    if {$low > $from} {
+      odb::dbObstruction_create $block $layer [expr {$notch_x0 - $band}] $from $notch_x0 $low
+      incr band_pieces
+    }
+    set from $high
+  }
+  odb::dbObstruction_create $block $layer [expr {$notch_x0 - $band}] $from $notch_x0 $die_ymax
+  incr band_pieces
+
+  # Lower edge, from the inner corner to the east edge of the die
+  set from [expr {$notch_x0 - $band}]
+  foreach opening [lsort -integer -index 0 $openings_x] {
+    lassign $opening low high
+    if {$low > $from} {
+      odb::dbObstruction_create $block $layer $from [expr {$notch_y0 - $band}] $low $notch_y0
+      incr band_pieces
+    }
+    set from $high
+  }
+  odb::dbObstruction_create $block $layer $from [expr {$notch_y0 - $band}] $die_xmax $notch_y0
+  incr band_pieces
+}
+puts "Keep-out band inside the notch edges: $band_pieces pieces on M2 to M7"

@@ -27,13 +27,14 @@ Run    Stage reached           Cells       WNS     TNS    Hold   Overflow  DRC  
 07     sign-off pass           45,639      +48     0      +13.4  14 gr     0      15,939 core   `Run 07`_
 08     routed, sign-off groups 43,727      +61     0      +11.3  24 gr     n/a    15,939 core   `Run 08`_
 09     full sign-off, record  43,801      +61     0      +12.5  24 gr     0      15,939 core   `Run 09`_
+10     full sign-off, routing 43,707      +48     0      +15.0  10 gr     1      15,939 core   `Run 10`_
 =====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
 eight memories, runs 02 to 05 as the sign-off command counts them, without
 taps, run 06 from the flow's final cell report, also without taps, and run
 08 counted from its netlist by ``scripts/hold_buffers.py``). WNS and hold of
-runs 02 to 09 are the sign-off command's, with extracted parasitics, at SS
+runs 02 to 11 are the sign-off command's, with extracted parasitics, at SS
 for setup and FF for hold, in both modes.
 Overflow is the placer's final density overflow (gp) or the global router's
 edges over the reserved capacity (gr), all with free tracks. DRC is the
@@ -50,3 +51,4 @@ no overflow figure.
 .. _Run 07: run07_notch_overflow.rst
 .. _Run 08: run08_hold_by_class.rst
 .. _Run 09: run09_release_candidate.rst
+.. _Run 10: run10_release_candidate.rst

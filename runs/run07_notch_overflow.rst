@@ -47,7 +47,9 @@ metal, which needs 72 nm from a minimum-width wire::
 With 96 nm the router's report is empty. No wire or via of the routed block
 has a point in the notch, by a scan of the DEF, and ``make check-targets``
 finds no cell there. The top connects these pins from the notch, where the
-pocket stands, so the pins are usable as before.
+pocket stands, so the pins are usable as before. The pockets also hid the
+notch from the router beside each pin, which run 10 found and closed with a
+keep-out band inside the die.
 
 ==========================================  ========  =========
 Router's own report                         Before    After

@@ -25,9 +25,10 @@ Run    Stage reached           Cells       WNS     TNS    Hold   Overflow  DRC  
 05     sign-off pass           45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 05`_
 06     ECO, sign-off slice     46,361      +61     0      +12.1  n/a       0      15,939 core   `Run 06`_
 07     sign-off pass           45,639      +48     0      +13.4  14 gr     0      15,939 core   `Run 07`_
-08     routed, sign-off groups 43,727      +61     0      +11.3  24 gr     n/a    15,939 core   `Run 08`_
+08     routed, sign-off slice  43,727      +61     0      +11.3  24 gr     n/a    15,939 core   `Run 08`_
 09     full sign-off, record  43,801      +61     0      +12.5  24 gr     0      15,939 core   `Run 09`_
 10     full sign-off, routing 43,707      +48     0      +15.0  10 gr     1      15,939 core   `Run 10`_
+11     release, sign-off pass 43,796      +44     0      +14.1  13 gr     0      15,939 core   `Run 11`_
 =====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
@@ -52,3 +53,4 @@ no overflow figure.
 .. _Run 08: run08_hold_by_class.rst
 .. _Run 09: run09_release_candidate.rst
 .. _Run 10: run10_release_candidate.rst
+.. _Run 11: run11_release.rst

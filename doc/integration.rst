@@ -38,8 +38,8 @@ memories' typical-only timing model, and their figures are estimates.
      - Content
    * - Routed database
      - ``.odb``
-     - The database that every other view is written from, the post-route
-       ECO stage's once that stage exists.
+     - The ECO stage's routed database, from which every other view is
+       written.
    * - GDS
      - ``.gds``
      - Layout on M1 to M7. The kit gives the memories no layout, and each
@@ -112,22 +112,25 @@ nothing, no unconstrained port or endpoint beyond those that the project's
 constraints leave in the same way (``rst_n`` and ``aresetn``, timed by their
 maximum delay, and the reset synchronizers' first stages, timed for setup
 only), and the same worst slack. The table below gives the worst slack that it
-read on the flow's final database (``6_final``), in ps, over all endpoints and
-over the paths to output ports.
+read in run 11 (commit 633708a), in ps, over all endpoints and over the paths
+to output ports.
 
 =====  ============  ==========  ===========  =================  ==================
 Mode   Check         Hand-off    Project      Outputs, hand-off  Outputs, project
 =====  ============  ==========  ===========  =================  ==================
-func   setup at SS   +34.887     +34.887      +302.180           +312.745
-func   hold at FF    +10.689     +10.689      +29.785            +35.227
-shift  setup at SS   +1079.740   +1079.740    +5632.671          +5643.236
-shift  hold at FF    +10.689     +10.689      +29.785            +35.227
+func   setup at SS   +26.728     +26.728      +286.755           +298.234
+func   hold at FF    +16.065     +16.065      +19.652            +34.134
+shift  setup at SS   +1069.850   +1069.850    +5621.236          +5632.715
+shift  hold at FF    +16.065     +16.065      +19.652            +34.134
 =====  ============  ==========  ===========  =================  ==================
 
+These slacks come from the layout tool's timer and extraction, and sign-off,
+with its own extraction, reads the block's worst setup and hold differently.
+"Injection arbiter: release notes", section 2, gives its figures.
 The worst slack, and the worst slack of the paths from input ports, read the
 same with both.
-Paths to output ports read 10.6 ps worse for setup and 5.4 ps worse for hold
-with the hand-off SDC. With the project's constraints an output's check is
+Paths to output ports read 11.5 ps worse for setup and 14.5 ps worse for
+hold with the hand-off SDC. With the project's constraints an output's check is
 clocked through the reference register's clock path, and the timer credits
 the pessimism on the clock path that it shares with the launching register.
 A plain number has no clock path to share, so the hand-off SDC is
@@ -166,17 +169,20 @@ with each rising edge of ``aclk`` aligned with a rising edge of ``clk`` at
 the block's pins. The block times the paths between the two as synchronous,
 with no synchronizer, and takes the two rising edges as coincident at its
 pins. The worst paths between the two clocks, which
-``make report-clock-crossings`` gives, are listed below for run 09 in ps.
+``make report-clock-crossings`` gives, are listed below for run 11 in ps.
 
 =============  =============  ==============
 Direction      Setup at SS    Hold at FF
 =============  =============  ==============
-aclk to clk    +282.2         +28.2
-clk to aclk    +393.8         +23.5
+aclk to clk    +244.5         +36.7
+clk to aclk    +378.6         +21.8
 =============  =============  ==============
 
-The top must keep the skew between the ``clk`` and ``aclk`` pins within
-10 ps either way, so that these paths keep the block's 12 ps hold margin. In
+A rising edge of ``aclk`` that reaches the block after the matching edge of
+``clk`` takes hold slack from the paths from ``clk`` to ``aclk``, and one
+that reaches it before takes hold slack from the paths the other way. So that
+both keep the block's 12 ps hold margin, the top must deliver ``aclk`` at
+most 9 ps after ``clk`` and at most 24 ps before it. In
 ``shift`` mode both clocks come from the tester at 100 MHz.
 
 ``rst_n`` resets the core and ``aresetn`` the AXI4-Lite slave. Both may be
@@ -241,19 +247,21 @@ a 30 um grid for each net, with the two nets offset by 15 um. The top must
 connect every feed point.
 
 The block holds its static IR drop to 3% of the supply per rail at SS,
-measured from its feed points, with 2 mW assumed for each memory and the
-cells' power from the workload run. The drop of the top's grid up to the feed
-points adds to the block's. The top must budget its share on top of the
-block's 3%. Run 05 measured 60.8 mW at SS and a drop of 2.24% on VDD and
-2.55% on VSS from the feed points. Both rest on the memories' assumed power
+measured from its feed points, with the cells' power from the workload run
+and each memory's power as the estimates section below gives it. The drop of
+the top's grid up to the feed points adds to the block's, so the top must
+budget its share on top of the block's 3%. Run 11 measured 60.8 mW at SS and
+a drop of 2.25% (14.1 mV) on ``VDD`` and 2.56% (16.1 mV) on ``VSS`` from the
+feed points, both worst at the memory row. Both rest on the memories' model
 and are estimates.
 
 The hand-off's IR drop reports come from the router's own analysis at the
-same feed points and memory power, with cell power from the timer's default
-switching activity in place of the workload's. On the flow's final database
-they read 52.8 mW, a worst drop of 11.2 mV (1.78%) on VDD at (72.0, 77.5) um
-and of 11.0 mV (1.74%) on VSS at (77.1, 77.2) um. They show where the drop
-lies, and sign-off's figures above give its size.
+same feed points, with cell power from the timer's default switching
+activity in place of the workload's and 2 mW for each memory in place of its
+Liberty power. In run 11 they read 55.5 mW, a worst drop of 13.7 mV (2.17%)
+on ``VDD`` at (76.4, 74.8) um and of 12.3 mV (1.95%) on ``VSS`` at
+(70.8, 76.7) um. They show where the drop lies, and sign-off's figures above
+give its size.
 
 Scan
 ====

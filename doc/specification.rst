@@ -502,11 +502,12 @@ Static IR drop is held to 3% per rail at SS, which is 18.9 mV on each of
 ``VDD`` and ``VSS``, measured from the M7 feed points. Sign-off takes each
 memory's power from the kit's placeholder Liberty view (4.7 mW at the
 workload) and adds the 2 mW per memory that the limits give, so each memory
-counts 6.7 mW (10.7 mA at 0.63 V) and the row 85 mA per rail. The cells' power comes from the
-workload run at sign-off, 60.8 mW at SS in run 05 (an estimate, since it
-rests on the memories' assumed power). The drop is largest at the memory
-pins. Run 05 measured 2.24% on ``VDD`` and 2.55% on ``VSS`` from the feed
-points.
+counts 6.7 mW (10.7 mA at 0.63 V) and the row 85 mA per rail. The cells'
+power comes from the workload run at sign-off, 7.1 mW at SS in run 11
+(commit 633708a), for a
+total of 60.8 mW (an estimate, since it rests on the memories' model). The
+drop is largest at the memory pins. Run 11 measured 2.25% on ``VDD`` and
+2.56% on ``VSS`` from the feed points.
 
 In a hierarchy the drops of the levels add. The block keeps its whole 3%,
 measured from its feed points, and the drop of the top's grid up to those
@@ -650,7 +651,7 @@ margin of 0.1 grants per cycle above the goal. A bank is therefore held only
 when an acknowledge has waited 3 cycles or three stay waiting, and only
 where the lanes could cover it (the design review, rows R7 and R15). The
 workload run (``+test=workload``) keeps eight sources backlogged to random
-destinations and measured 1.913 grants per cycle in run 04, against at
+destinations and measured 1.913 grants per cycle in run 04 and again in run 11, against at
 least 1.9.
 
 Targets

@@ -32,14 +32,14 @@ The sign-off command's verdict and some of its lines::
 
 The worst paths that it reports are listed below.
 
-=================  ==========  ===================================================================================
-Check              Slack       Path
-=================  ==========  ===================================================================================
-setup, func, SS    +43.9 ps    ``load_bank[1]`` memory ``rdata_out[55]`` to ``u_path_scorer.lane[0].sum_key[151]``
-setup, shift, SS   +1,072.6 ps ``rst_n`` to ``u_core_reset.first_stage``
-hold, func, FF     +14.1 ps    ``u_destination_state.sweeping`` to the SI of ``u_config_registers.vc_credit[5].threshold[1]``
-hold, shift, FF    +14.1 ps    the same path
-=================  ==========  ===================================================================================
+================  ===========  ==================================================================================================
+Check             Slack        Path
+================  ===========  ==================================================================================================
+setup, func, SS   +43.9 ps     ``load_bank[1]`` memory ``rdata_out[55]`` to ``u_path_scorer.lane[0].sum_key[151]``
+setup, shift, SS  +1,072.6 ps  ``rst_n`` to ``u_core_reset.first_stage``
+hold, func, FF    +14.1 ps     ``u_destination_state.sweeping`` to the SI of ``u_config_registers.vc_credit[5].threshold[1]``
+hold, shift, FF   +14.1 ps     the same path
+================  ===========  ==================================================================================================
 
 The worst setup path starts at a memory, so its slack rests on the memory's
 typical-only view and is an estimate. The own checks then passed::
@@ -72,22 +72,22 @@ Hold buffers and cells of run 05's layout were counted on the same design
 rebuilt at commit d25f7d3, before the ECO stage and the hold work, with
 ``scripts/hold_buffers.py``.
 
-=====================================  ==============  ==============
-Figure                                 Before (run 05) Run 11
-=====================================  ==============  ==============
-Setup at SS, func (sign-off)           +61.3 ps        +43.9 ps
-Hold at FF (sign-off)                  +10.6 ps        +14.1 ps
-IR drop, VDD and VSS                   2.24%, 2.55%    2.25%, 2.56%
-Power at the workload                  60.8 mW         60.8 mW
-Placed cells without taps (sign-off)   45,036          43,796
-Hold buffers                           3,332           2,115
-Hold buffers on scan shift paths       1,147           88
-Hold buffers on input-port paths       1,512           1,214
-Router markers (its own report)        226             0
-Global route, edges over capacity      24 / 15         13 / 7
-Clock skew at the registers, clk       48 ps           68 ps
-Mutants caught, all and control        26/30, 18/20    29/30, 19/20
-=====================================  ==============  ==============
+====================================  ======================  ============
+Figure                                Before (run 05) Run 11
+====================================  ======================  ============
+Setup at SS, func (sign-off)          +61.3 ps                +43.9 ps
+Hold at FF (sign-off)                 +10.6 ps                +14.1 ps
+IR drop, VDD and VSS                  2.24%, 2.55%            2.25%, 2.56%
+Power at the workload                 60.8 mW                 60.8 mW
+Placed cells without taps (sign-off)  45,036                  43,796
+Hold buffers                          3,332                   2,115
+Hold buffers on scan shift paths      1,147                   88
+Hold buffers on input-port paths      1,512                   1,214
+Router markers (its own report)       226                     0
+Global route, edges over capacity     24 / 15                 13 / 7
+Clock skew at the registers, clk      48 ps                   68 ps
+Mutants caught, all and control       26/30, 18/20            29/30, 19/20
+====================================  ======================  ============
 
 Global-route overflow is given after the first pass and after the timing
 repair. Setup at SS dropped with the placement of the hold work and now ends

@@ -15,21 +15,21 @@ means that the stage was not reached.
 
 The table lists every run that decided something.
 
-=====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
-Run    Stage reached           Cells       WNS     TNS    Hold   Overflow  DRC    Area (um2)    Record
-=====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
-01     detailed placement      41,735      +110    0      n/a    0.10 gp   n/a    15,925 core   `Run 01`_
-02     routed, sign-off        42,711      +34     0      +5.8   48 gr     0      15,925 core   `Run 02`_
-03     routed, full sign-off   42,819      +80     0      +10.5  35 gr     0      15,939 core   `Run 03`_
-04     routed, full sign-off   45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 04`_
-05     sign-off pass           45,036      +61     0      +10.6  24 gr     0      15,939 core   `Run 05`_
-06     ECO, sign-off slice     46,361      +61     0      +12.1  n/a       0      15,939 core   `Run 06`_
-07     sign-off pass           45,639      +48     0      +13.4  14 gr     0      15,939 core   `Run 07`_
-08     routed, sign-off slice  43,727      +61     0      +11.3  24 gr     n/a    15,939 core   `Run 08`_
-09     full sign-off, record  43,801      +61     0      +12.5  24 gr     0      15,939 core   `Run 09`_
-10     full sign-off, routing 43,707      +48     0      +15.0  10 gr     1      15,939 core   `Run 10`_
-11     release, sign-off pass 43,796      +44     0      +14.1  13 gr     0      15,939 core   `Run 11`_
-=====  ======================  ==========  ======  =====  =====  ========  =====  ============  ========================
+===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
+Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)   Record
+===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
+01   detailed placement      41,735  +110  0    n/a    0.10 gp   n/a  15,925 core  `Run 01`_
+02   routed, sign-off        42,711  +34   0    +5.8   48 gr     0    15,925 core  `Run 02`_
+03   routed, full sign-off   42,819  +80   0    +10.5  35 gr     0    15,939 core  `Run 03`_
+04   routed, full sign-off   45,036  +61   0    +10.6  24 gr     0    15,939 core  `Run 04`_
+05   sign-off pass           45,036  +61   0    +10.6  24 gr     0    15,939 core  `Run 05`_
+06   ECO, sign-off slice     46,361  +61   0    +12.1  n/a       0    15,939 core  `Run 06`_
+07   sign-off pass           45,639  +48   0    +13.4  14 gr     0    15,939 core  `Run 07`_
+08   routed, sign-off slice  43,727  +61   0    +11.3  24 gr     n/a  15,939 core  `Run 08`_
+09   full sign-off, record   43,801  +61   0    +12.5  24 gr     0    15,939 core  `Run 09`_
+10   full sign-off, routing  43,707  +48   0    +15.0  10 gr     1    15,939 core  `Run 10`_
+11   release, sign-off pass  43,796  +44   0    +14.1  13 gr     0    15,939 core  `Run 11`_
+===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
 eight memories, runs 02 to 05 as the sign-off command counts them, without

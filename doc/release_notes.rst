@@ -1,0 +1,126 @@
+=======================================
+Injection arbiter: release notes
+=======================================
+
+.. sectnum::
+
+Release 1.0
+===========
+
+Release 1.0 of ``injection_arbiter`` is the routed, signed-off partition for
+the NIC's top: one flat block on ASAP7 with signals and supply on M1 to M7,
+850 MHz on ``clk`` and 425 MHz on ``aclk``, eight 128x64 two-port memories
+and 43,796 placed cells without taps (46,633 with taps). Its figures come from run 11, made
+in a fresh clone of commit 633708a with an empty build folder, which ran
+``make signoff handoff handoff-check`` in one call. The release commit adds
+only documents and the run record to that commit, so its design, constraints
+and flow are those of the run.
+
+Sign-off
+========
+
+The sign-off command gave ``SIGNOFF PASS`` with all 29 checks that apply,
+in both modes at SS, TT and FF, with the outline goal judged. The checks
+that do not apply are frozen (the configuration freezes nothing), antenna
+(the kit has no antenna rules), rebuilt, levels (no hardened block inside)
+and faults. Every
+own check of the project passed. The results against the requirements'
+targets are listed below.
+
+========================================  ==================  ======================
+Target                                    Limit               Run 11
+========================================  ==================  ======================
+Setup, both modes, SS, 850 MHz            met                 +43.9 ps (estimate)
+Hold, both modes, every corner            met                 +14.1 ps at FF
+Throughput, 8 sources backlogged          at least 1.9        1.913 grants per cycle
+Request to grant without contention       at most 10 cycles   9 cycles
+Static IR drop per rail at SS (estimate)  at most 3%          2.25% VDD, 2.56% VSS
+Power at the workload, SS (estimate)      none                60.8 mW
+Die area (outline goal)                   at most 20,200 um2  20,197 um2
+Placed cells (estimate)                   about 50,000        43,796 without taps
+SLVT share of cells                       at most 28%         1.7%
+Scan chains                               12, within 10%      12, 645 to 646 flops
+========================================  ==================  ======================
+
+Views
+=====
+
+``make handoff`` builds the views below into ``build/handoff``, and
+``make handoff-check`` held each to the RTL's ports, the outline, the feed
+points and the project's constraints in run 11 (35 checks passed).
+"Injection arbiter: integration notes", section 2, gives each view's content,
+and the rest of those notes what the top must provide.
+
+===============  =============================================  ====================================
+View             Files                                          Check
+===============  =============================================  ====================================
+Routed database  ``injection_arbiter.odb``                      equal to the ECO stage's
+GDS              ``.gds``                                       top cell and its cells present
+LEF abstract     ``.lef``                                       L outline, pins, feed points on M7
+Liberty          ``_ss.lib``, ``_tt.lib``, ``_ff.lib``          ports, clock-to-output SS > TT > FF
+Netlist          ``.v``                                         ports against the RTL
+SPEF             ``_ss.spef``, ``_tt.spef``, ``_ff.spef``       every port named and connected
+SDC              ``_func.sdc``, ``_shift.sdc``                  standard SDC, slack as the project's
+Pin order        ``_pin_order.csv``                             every port at its LEF pin
+Stack script     ``derive_stack.py``                            equal to the project's
+Timing reports   setup at SS and hold at FF per mode            summary and worst paths present
+IR drop reports  ``_ir_VDD``, ``_ir_VSS`` (report and picture)  worst drop, location, picture
+===============  =============================================  ====================================
+
+What the top must do
+====================
+
+The integration notes give each requirement once. In short:
+
+- drive ``clk`` and ``aclk`` from one source with their rising edges aligned,
+  with ``aclk`` at most 9 ps after ``clk`` and at most 24 ps before it
+- hold ``E2E_LIMIT`` at zero after a core reset until the fabric's longest
+  packet and acknowledge lifetime has passed, and reset the link layer with
+  the core
+- meet the port budgets and loads, with a ``BUFx2_ASAP7_75t_R`` or stronger
+  driver at each input and at most 5 fF on each output
+- connect every feed point on the M7 straps, and budget the top's own drop on
+  top of the block's 3%
+- hold ``scan_en`` and ``test_mode`` low in functional operation
+
+Open items
+==========
+
+The items below are open in this release. None is on the sign-off's pending
+list, which is empty.
+
+- Global-route overflow is not zero. The release layout ends global routing
+  with 13 edges over the reserved capacity after the first pass and 7
+  after timing repair, each by one track and all with free tracks, where the
+  read data of the eight memories crosses the row on M6 into channel 2. The
+  detailed router and sign-off find no violation. Run 07 gives the cause and
+  the eleven layouts tried.
+- Two mutants survive, with no effect that the interface specification
+  defines: the picker's bank rotation bit inverted (it changes only the order
+  of picks between banks) and a score-hit flag stuck at one (it writes a score
+  into a slot that is scored again before use).
+- Memory paths, power and IR drop rest on the kit's placeholder memory model
+  (typical timing only, Liberty power plus the 2 mW per memory of the limits),
+  so they are estimates.
+- After a core reset, software must hold ``E2E_LIMIT`` at zero until the
+  fabric's longest packet and acknowledge lifetime has passed. That lifetime
+  is the top's to give.
+- The interface specification bounds a request's wait only in an otherwise
+  idle block (9 cycles plus one per acknowledgement for its bank). It states
+  no bound while other sources contend, so the reference model checks none
+  there, and such waits are judged only by the drain at the end of each test.
+- 1,214 hold buffers remain on input ports, about two for each
+  ``req_data`` bit, because the inputs' minimum budget is 0 ps from the mean
+  clock arrival and a second tap level would leave the sign-off's 58.8 ps
+  port window. About 450 of the 789 on functional paths meet the memories'
+  50 ps input hold on the load queue's write data.
+- The hand-off SDC reads exactly as the project's constraints for setup at SS
+  and hold at FF. Output paths read 11.5 ps (setup) and 14.5 ps (hold) worse
+  with it in run 11, and at other corners it keeps the SS and FF clock
+  arrivals.
+- The hand-off's IR reports take the cells' power from default switching
+  activity, not the workload. Sign-off's figures govern.
+- Observations on the limits, none of which fails: ``cells`` = 100,000 is
+  twice the requirements' estimate of 50,000, the ``scan_*`` functional budgets
+  and the 4 ns shift budgets come from no requirement, and ``test_mode`` has
+  no functional budget.

@@ -32,14 +32,17 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
-eight memories, runs 02 to 05 as the sign-off command counts them, without
-taps, run 06 from the flow's final cell report, also without taps, and run
-08 counted from its netlist by ``scripts/hold_buffers.py``). WNS and hold of
+eight memories, runs 02 to 05, 07 and 09 to 11 as the sign-off command
+counts them, without taps, run 06 from the flow's final cell report, also
+without taps, and run 08 counted from its netlist by
+``scripts/hold_buffers.py``). WNS and hold of
 runs 02 to 11 are the sign-off command's, with extracted parasitics, at SS
 for setup and FF for hold, in both modes.
 Overflow is the placer's final density overflow (gp) or the global router's
-edges over the reserved capacity (gr), all with free tracks. DRC is the
-router's checker as sign-off runs it. Hold is not judged before the clock
+edges over the reserved capacity (gr), all with free tracks, after its first
+pass. DRC is the router's checker as sign-off runs it. The detailed router's
+own report, which the column does not count, held 226 markers on the notch
+pins in runs 05 and 06, and none from run 07 on. Hold is not judged before the clock
 trees are built. Run 06 routed only the nets that its ECO changed, so it has
 no overflow figure.
 

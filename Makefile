@@ -11,6 +11,7 @@ SIGNOFF_CFG := signoff/injection_arbiter.toml
 all: eco
 
 include platform/platform.mk
+include eco/eco1.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk

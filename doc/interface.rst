@@ -14,6 +14,11 @@ at the ports and registers. The values here are the ones that the testbench
 checks. ``PATHS`` is 16 in the delivered block, and every per-path field
 below has ``PATHS`` entries.
 
+This edition describes release 1.1. Release 1.1 adds the registers
+``GRANTS`` and ``NONMIN_GRANTS`` (ECO 1) and changes nothing else that is seen
+at the ports or registers; the register table gives the release in which each
+register first appeared.
+
 Clocks and resets
 =================
 
@@ -298,32 +303,57 @@ address not in the table returns zero with SLVERR, and a write to one has no
 effect and gets SLVERR. A write to a read-only register other than a counter
 has no effect and gets OKAY. A write of any value to a counter clears it.
 
-========  ===================  ====  ==========  =============================================
-Address   Name                 Type  Reset       Fields
-========  ===================  ====  ==========  =============================================
-0x000     ``PARAMS``           RO    0x10        [4:0] ``PATHS``
-0x004     ``STATUS``           RO    0           [0] core ready (reset and sweep done)
-0x010     ``WEIGHTS``          RW    0x00080102  [2:0] ``REMOTE_WEIGHT``, [10:8] ``LOCAL_WEIGHT``, [21:16] ``NONMIN_PENALTY``
-0x014     ``NONMIN_MASK``      RW    0xFF00      [15:0] path is non-minimal
-0x018     ``ORDERED_MASK``     RW    0xFFFF      [15:0] candidates of ordered requests
-0x01C     ``UNORDERED_MASK``   RW    0xFFFF      [15:0] candidates of unordered requests
-0x020     ``E2E_LIMIT``        RW    0           [7:0] end-to-end credits per destination
-0x024     ``SHARED_SIZE``      RW    0x20        [7:0] shared pool credits
-0x028     ``SHARED_USED``      RO    0           [7:0] shared credits in use
-0x040     ``VC_MAP0``          RW    0x03020100  entries 0 to 3, entry n at bits 8(n%4)+4 to 8(n%4)
-0x044     ``VC_MAP1``          RW    0x07060504  entries 4 to 7
-0x048     ``VC_MAP2``          RW    0x0B0A0908  entries 8 to 11
-0x04C     ``VC_MAP3``          RW    0x0F0E0D0C  entries 12 to 15
-0x100+4v  ``VC_CREDIT[v]``     RW    0x0802      [3:0] ``DEDICATED``, [13:8] ``THRESHOLD``, for VC v = 0 to 31
-0x180+4v  ``VC_USED[v]``       RO    0           [3:0] dedicated credits in use, [13:8] shared credits held
-0x200     ``FEEDBACK_DROPS``   CNT   0           [15:0] feedback messages dropped
-0x204     ``CREDIT_DISCARDS``  CNT   0           [15:0] credit returns discarded
-0x208     ``ACK_DISCARDS``     CNT   0           [15:0] acknowledges that found a count too small
-0x20C     ``E2E_RETRIES``      CNT   0           [15:0] scoring tries that found no end-to-end credit
-========  ===================  ====  ==========  =============================================
+========  ===================  ====  ==========  =======  =============================================
+Address   Name                 Type  Reset       Release  Fields
+========  ===================  ====  ==========  =======  =============================================
+0x000     ``PARAMS``           RO    0x10        1.0      [4:0] ``PATHS``
+0x004     ``STATUS``           RO    0           1.0      [0] core ready (reset and sweep done)
+0x010     ``WEIGHTS``          RW    0x00080102  1.0      [2:0] ``REMOTE_WEIGHT``, [10:8] ``LOCAL_WEIGHT``, [21:16] ``NONMIN_PENALTY``
+0x014     ``NONMIN_MASK``      RW    0xFF00      1.0      [15:0] path is non-minimal
+0x018     ``ORDERED_MASK``     RW    0xFFFF      1.0      [15:0] candidates of ordered requests
+0x01C     ``UNORDERED_MASK``   RW    0xFFFF      1.0      [15:0] candidates of unordered requests
+0x020     ``E2E_LIMIT``        RW    0           1.0      [7:0] end-to-end credits per destination
+0x024     ``SHARED_SIZE``      RW    0x20        1.0      [7:0] shared pool credits
+0x028     ``SHARED_USED``      RO    0           1.0      [7:0] shared credits in use
+0x040     ``VC_MAP0``          RW    0x03020100  1.0      entries 0 to 3, entry n at bits 8(n%4)+4 to 8(n%4)
+0x044     ``VC_MAP1``          RW    0x07060504  1.0      entries 4 to 7
+0x048     ``VC_MAP2``          RW    0x0B0A0908  1.0      entries 8 to 11
+0x04C     ``VC_MAP3``          RW    0x0F0E0D0C  1.0      entries 12 to 15
+0x100+4v  ``VC_CREDIT[v]``     RW    0x0802      1.0      [3:0] ``DEDICATED``, [13:8] ``THRESHOLD``, for VC v = 0 to 31
+0x180+4v  ``VC_USED[v]``       RO    0           1.0      [3:0] dedicated credits in use, [13:8] shared credits held
+0x200     ``FEEDBACK_DROPS``   CNT   0           1.0      [15:0] feedback messages dropped
+0x204     ``CREDIT_DISCARDS``  CNT   0           1.0      [15:0] credit returns discarded
+0x208     ``ACK_DISCARDS``     CNT   0           1.0      [15:0] acknowledges that found a count too small
+0x20C     ``E2E_RETRIES``      CNT   0           1.0      [15:0] scoring tries that found no end-to-end credit
+0x210     ``GRANTS``           CNT   0           1.1      [15:0] grants on both grant buses
+0x214     ``NONMIN_GRANTS``    CNT   0           1.1      [15:0] grants whose ``nonmin`` bit is set
+========  ===================  ====  ==========  =======  =============================================
 
 Counters saturate at 0xFFFF. When a write clears a counter in the same cycle
 as an event, the counter reads 1 afterwards.
+
+Grant counters
+--------------
+
+``GRANTS`` and ``NONMIN_GRANTS`` (release 1.1) give software the share of
+grants that take non-minimal paths, from which it tunes ``NONMIN_PENALTY``,
+``NONMIN_MASK`` and the candidate masks.
+
+* ``GRANTS`` counts the valid grant words on both grant buses, and
+  ``NONMIN_GRANTS`` those of them whose ``nonmin`` bit is set. Each adds 0, 1
+  or 2 per ``clk`` cycle and saturates at 0xFFFF.
+* A grant is counted at the ``clk`` edge that ends the cycle in which it is
+  valid at the pins.
+* The core makes an AXI access at the ``clk`` edge one ``clk`` cycle before
+  the ``aclk`` edge that raises ``s_axi_rvalid`` or ``s_axi_bvalid`` for it. A
+  read returns the count before that edge, so it holds every grant that was
+  valid at the pins before the cycle that the edge ends.
+* A write of any value, with any strobes, to either register clears both at
+  that edge. The grants of the cycle that the edge ends are counted after the
+  clear, so both registers cover the same cycles: a clear in a cycle with two
+  grants leaves ``GRANTS`` at 2.
+* A core reset clears both, as it clears every counter. The AXI reset leaves
+  them counting; a clearing write aborted by it either clears both or neither.
 
 A configuration write takes effect in the core within 4 ``clk`` cycles of its
 response. Requests already in the pipeline may be scored with the old or the

@@ -673,3 +673,158 @@ Grid tracks on M6 and M7                   at most 25% and 30%         project s
 Scan chains                                12, within 10%              project script
 Shapes on M8, M9 and their vias            none                        sign-off, project script
 =========================================  ==========================  =====================
+
+ECO 1: grant counters
+=====================
+
+Release 1.1 adds the counters ``GRANTS`` and ``NONMIN_GRANTS`` (interface
+specification, section Grant counters) to the routed and signed-off block of
+release 1.0, as a functional ECO. The RTL and constraints of release 1.0
+stay as released, and the flow still builds the 1.0 database from them. The
+RTL and bench changes are one patch, which the build applies to a copy. The
+ECO is a scripted stage on the 1.0 database (the ECO stage's result), and it
+has a sign-off configuration of its own, ``injection_arbiter_eco1``.
+
+Change
+------
+
+The configuration registers gain a fourteenth register kind for the word
+pair 0x210 and 0x214, so the decode has one more select register. The two
+counters take their events from the grant buses' output registers
+(``grant0_valid``, ``grant1_valid`` and bit 26 of each grant word), which sit
+at the notch. One new clock gate serves both counters, since a non-minimal
+grant is always a grant. The read data and the error flag of the response
+are the only registers of release 1.0 whose next state changes.
+
+The changed registers and their cones are listed below.
+
+=========================================  ========  ==========================================
+Registers                                  Count     Change
+=========================================  ========  ==========================================
+``grant_counter[0].value`` (``GRANTS``)    16        new, cone copied from the patched netlist
+``grant_counter[1].value``                 16        new, cone copied from the patched netlist
+``select[13]``                             1         new, decode cone copied
+``grant_counter_gate`` (clock gate)        1         new, enable cone copied
+``config_read_data[15:0]``                 16        read data multiplexer, end patched
+``config_error``                           1         one more select bit, end patched
+=========================================  ========  ==========================================
+
+Cones
+-----
+
+The patched RTL is synthesized with the release's script and settings. The
+ECO script reads that netlist in a session of its own and walks back from
+the D pins of the 34 new registers and the enable of the new clock gate.
+The walk stops at a register output or a port. Every register keeps its
+name in both netlists, so each boundary is found in the 1.0 database by the
+register's instance name and output pin. Buffers in a cone are not copied,
+because they carry no function and the repair buffers the copied nets as
+the 1.0 placement needs. Gates and inverters are copied with their
+synthesized cell. The walk found 125 cells, of which 2 are buffers, so 123
+gates are copied. Shared logic such as the write strobe and the core reset
+term is copied, not shared, which costs about ten gates and keeps every 1.0
+net's function as it was.
+
+The read data multiplexer is an AND-OR of 14 register kinds over 32 bits.
+Its cone in the patched netlist is large and restructured throughout, while
+the change adds one term to bits 15 to 0. The ECO therefore keeps the 1.0
+cone and adds the new term at its end. For each bit, an AOI22 selects the
+inverted counter bit by ``index[0]`` and an AO21 adds it under
+``select[13]``, so that D becomes the 1.0 read value OR the new term. Two
+inverters give ``select[13]`` and ``index[0]`` in true form, since the scan
+flip-flops have only an inverted output. The error flag gets one AND2 with
+``select[13]`` inverted. That is 35 cells, and no 1.0 cell is left driving
+nothing.
+
+Placement
+---------
+
+The fill cells are taken out, and every 1.0 cell is locked. The new cells
+start at the centroid of the cells that they connect to and are legalized
+into free sites, so they sit between their boundary registers. The counters
+lie between the notch output registers (around x = 66 to 110 um,
+y = 60 to 78 um) and the configuration registers (x = 110 to 160 um,
+y = 8 to 60 um), where the placed utilization is about 55%. After the
+legalization every 1.0 cell is unlocked with its place unchanged, and the
+fill is placed again.
+
+Clock tree
+----------
+
+Each 1.0 counter has its own clock gate, followed by one clock buffer for
+its 16 registers. The new clock gate is joined to the same leaf of the
+``clk`` tree as the 1.0 counter gates, and drives one buffer of the 1.0
+counters' cell for each new counter, so the new registers see the same
+insertion delay as the 1.0 counters within a few picoseconds. ``select[13]``
+joins the leaf net of the other select registers behind the decode's clock
+gate. No other clock net changes.
+
+Scan
+----
+
+The patched netlist has plain flip-flops. Each new register is placed as the
+scan flip-flop of the same drive that the 1.0 floorplan swaps in, with its
+scan enable taken from the nearest 1.0 scan enable net. Each is inserted
+after the nearest 1.0 register of a ``clk`` segment of a chain, so no
+lockup latch is needed. The chain file of the release is rewritten with the
+new positions and the inversion of every register after them. The chains
+are 645 or 646 registers long in release 1.0, so even with all 33 in one
+chain they stay within 6% of each other, inside the 10% allowed.
+
+Timing repair
+-------------
+
+The repair runs as in the 1.0 ECO stage, in both modes: slew, capacitance
+and fanout, then setup at SS, then hold at FF to 12 ps plus the 4 ps guard,
+on the constraints written as plain numbers from the 1.0 database. Every
+1.0 cell is marked do-not-touch during repair, so that only the new cells
+are resized and buffers go only on nets that the ECO changed or that
+already fail. The counter path runs from a grant register through a
+population count, a 16-bit increment, saturation and the clear multiplexer,
+about 12 gates, and about 60 um of wire from the notch registers, against
+a 1,176 ps period. The 1.0 block's worst setup path has 43.9 ps of slack
+and lies on a memory read, away from the new logic. The new read term adds
+two gates ahead of ``config_read_data``, whose paths had several hundred
+picoseconds to spare in release 1.0. Hold needs buffers on the scan inputs
+of the new registers, which come from adjacent registers, about one each.
+
+Routing
+-------
+
+The nets whose pins changed, the nets of every new or resized cell and the
+nets of moved cells lose their wires and are routed again incrementally, as
+in the 1.0 ECO stage. The router keeps the other wires.
+
+Frozen table
+------------
+
+The ECO's sign-off configuration compares its layout with the 1.0 database.
+It keeps the ports, pins, pin order, outline, placement and clock tree. Only
+the new registers and clock gate are excepted, as new clock sinks, and only
+the read data and error registers, as the registers whose cones changed.
+
+Size
+----
+
+The estimate of the ECO's size is below, with the limit of each figure in
+the sign-off configuration at twice the estimate.
+
+==================================================  ========  =======
+Item                                                Estimate  Limit
+==================================================  ========  =======
+New registers and clock gate                        34
+Copied cone gates                                   123
+Read data and error patch                           35
+Clock buffers                                       2
+Hold and repair buffers                             50
+Cells added                                         244       488
+Cells removed                                       0         0
+Cells moved                                         0         0
+New nets                                            210
+1.0 nets with new or lost pins                      115
+Nets routed again                                   325       650
+==================================================  ========  =======
+
+The 1.0 nets with new or lost pins are about 60 boundary nets, 17 read data
+and error inputs, 33 scan inputs split by an inserted register, and the
+scan enable and clock leaves that gain a load.

@@ -13,7 +13,9 @@ all: eco
 include platform/platform.mk
 include eco/eco1.mk
 include tools/tools.mk
+include tools/eco1.mk
 include flow/flow.mk
+include flow/eco1.mk
 include flow/handoff.mk
 include tools/scan.mk
 include tools/bench.mk

@@ -21,6 +21,18 @@ plan, which worked cases through it on paper. Each was then run as a bench
 test on the design as it stood, and the design was changed only where the
 test failed.
 
+The ECO 1 plan (the specification, section ECO 1: grant counters), the
+interface specification of release 1.1 and the RTL patch were reviewed by a
+reviewer who had no part in them. Cases were worked edge by edge through the
+plan and the patched RTL: a clear in a cycle with grants, each reset alone in
+mid-traffic with an access right after it, scan shift through the new
+registers, hold at FF on the new paths, the read path from ``clk`` to
+``aclk``, saturation on both grant buses, and the frozen table and size
+estimate against the sign-off's frozen check. Rows R22 to R26 came from it.
+The frozen check was tried on the 1.0 layout with a clock gate, a clock
+buffer and two registers added, and the clock arrivals are those of the
+routed 1.0 block at FF.
+
 Findings
 ========
 
@@ -349,6 +361,98 @@ this table was last updated at.
        lowered with credits in use, checking the grants against the new
        size and the credits in use in every cycle.
      - passes
+   * - R22
+     - The sign-off configuration of ECO 1 is given the plan's frozen table.
+       It keeps the ports, pins, pin order, outline, placement and clock tree,
+       and excepts the new registers, the new clock gate, ``config_read_data``
+       and ``config_error``. The frozen check then fails twice. The two clock
+       buffers behind the new gate are new clock tree cells that no name
+       excepts. The names of the read data and error registers match no
+       change, because no kept item covers a cone, and the check fails an
+       excepted name that matches nothing. A trial on the 1.0 layout with a
+       clock gate, one buffer and two registers added failed in both ways.
+     - medium
+     - The frozen table excepts the new registers, the new clock gate and
+       the two new clock buffers, under the names that the ECO gives them,
+       and drops the read data and error registers. Their changed cones are
+       proved by the equivalence check against the patched netlist.
+     - Sign-off of ``injection_arbiter_eco1``: the frozen check passes with
+       no excepted name left unmatched.
+     - planned
+   * - R23
+     - The plan places the fill again at the end of its placement step and
+       unlocks the 1.0 cells. The clock tree step then adds two clock buffers
+       at the new counters (x = 110 to 120 um, y = 52 to 56 um), where the
+       1.0 database has fill or decap in every free site. The legalizer can
+       only make room by moving cells, and with the 1.0 cells unlocked it
+       moves some of them. The plan's limit of 0 cells moved and the frozen
+       placement item then fail. The timing repair is safe only because the
+       1.0 ECO stage takes the fill out before it legalizes.
+     - medium
+     - The fill stays out, and every 1.0 cell stays locked, from the first
+       legalization of the new cells to the last one after the repair. The
+       fill is placed after the incremental routing, as in the 1.0 ECO stage.
+     - The ECO 1 run record: cells moved without a resize (0), a clean
+       placement check, and the frozen check's placement item and
+       ``cells_moved`` figure (0).
+     - planned
+   * - R24
+     - In the routed 1.0 block at FF, ``grant1_valid`` is clocked at 147 ps
+       and the 1.0 counters, whose clock the new counters copy, at 162 to
+       174 ps. A new counter bit whose scan input comes from ``grant1_valid``
+       thus captures 15 to 27 ps late and needs a hold buffer. The plan
+       repairs it to 12 ps plus the 4 ps guard before the incremental
+       routing, while the new gate, its two buffers and their 16-sink leaves
+       have no wires, so the capture clock reads early. The guard covers
+       only the extraction, not routing. With the loss of up to 7 ps that the
+       1.0 block showed against its global routes, sign-off can read about
+       5 ps, and a top that times the block flat, 4 to 6 ps worse, as little
+       as -1 ps.
+     - medium
+     - After the incremental routing, the ECO extracts the block again,
+       repairs hold at FF in both modes to 12 ps plus the guard at the
+       endpoints under it, legalizes the buffers with every other cell locked
+       and routes their nets.
+     - The ECO 1 run record: hold at FF in ``func`` and ``shift`` after the
+       last routing, with the worst slack at the D and SI pins of the new
+       registers and at the new gate's enable (at least 12 ps). Sign-off
+       timing of ``injection_arbiter_eco1``.
+     - planned
+   * - R25
+     - A write to ``NONMIN_GRANTS`` with ``s_axi_wstrb`` of 0 is made at the
+       edge that ends a cycle with grants on both buses, one of them
+       non-minimal. The patched RTL leaves ``GRANTS`` at 2 and
+       ``NONMIN_GRANTS`` at 1, as the interface specification's section
+       Grant counters says. Its section Registers says that a counter
+       cleared with an event reads 1, and so does its conflicts table, so a
+       testbench written from either fails the design. ``E2E_RETRIES`` and
+       ``CREDIT_DISCARDS`` can also count two events in one cycle.
+     - low
+     - The interface specification says, under the register table and in
+       the conflicts table, that a counter cleared in a cycle with events
+       reads the number of events of that cycle, 1 or 2.
+     - ``+test=grant_counters``: clears to 0x210 and 0x214 with strobes of
+       0, 0x1 and 0xF in cycles with no grant, one grant and two grants,
+       minimal and non-minimal, against the reference model.
+     - planned
+   * - R26
+     - At 1.913 grants per cycle ``GRANTS`` saturates 34,300 cycles (40 us)
+       after a clear, while ``NONMIN_GRANTS`` keeps counting. With 30% of
+       grants non-minimal, a pair read 100 us after the clear is 0xFFFF and
+       about 48,800, a share of 0.74. The two registers are also read at
+       different access edges, so with every grant non-minimal a read of
+       ``GRANTS`` followed by one of ``NONMIN_GRANTS`` returns more
+       non-minimal grants than grants. The interface specification gives the
+       share as their use and warns of neither.
+     - low
+     - The interface specification says that a pair is valid only while
+       ``GRANTS`` is below 0xFFFF, which holds for at least 32,767 cycles
+       (38.5 us) after a clear, and that ``NONMIN_GRANTS`` is read first, so
+       that it never exceeds the ``GRANTS`` read after it.
+     - ``+test=grant_counters``: both counters run into saturation with
+       every grant non-minimal and with none, and pairs read in that order
+       are checked to hold ``NONMIN_GRANTS`` at or below ``GRANTS``.
+     - planned
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

@@ -6,9 +6,11 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 BUILD       := build
 SIGNOFF_CFG := signoff/injection_arbiter.toml
+ECO1_CFG    := signoff/injection_arbiter_eco1.toml
 
-.PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check
-all: eco
+.PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check \
+        signoff-eco1 signoff-own-eco1 signoff-front-eco1
+all: eco eco1
 
 include platform/platform.mk
 include eco/eco1.mk
@@ -44,11 +46,35 @@ bench-fault:
 signoff-front:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/front
 
-# Every check of the block after its ECO, then the project's own checks. The
-# command's verdict is OPEN while every miss stands in signoff/pending.
-signoff: eco
+# Both releases: release 1.0, which must still pass unchanged, and ECO 1
+# (release 1.1), each with every check of the command and the project's own
+# checks on its layout. The two sign-off runs share the machine, four
+# threads each. The command's verdict is OPEN while every miss stands in
+# signoff/pending.
+signoff: eco eco1-sources eco1
+	@failed=""; \
+	signoff run $(SIGNOFF_CFG) -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff_full.log 2>&1 & release=$$!; \
+	signoff run $(ECO1_CFG) -j 4 --out $(BUILD)/signoff/eco1_full > $(BUILD)/signoff_eco1_full.log 2>&1 & eco=$$!; \
+	wait $$release || failed="$$failed $(SIGNOFF_CFG)"; \
+	wait $$eco || failed="$$failed $(ECO1_CFG)"; \
+	tail -3 $(BUILD)/signoff_full.log $(BUILD)/signoff_eco1_full.log; \
+	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
+	$(MAKE) --no-print-directory signoff-own-eco1 || failed="$$failed signoff-own-eco1"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: both releases and every own check passed"
+
+# Release 1.0 alone, as before ECO 1
+signoff-release: eco
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full
 	$(MAKE) signoff-own
+
+# ECO 1 alone
+signoff-eco1: eco1-sources eco1
+	signoff run $(ECO1_CFG) --out $(BUILD)/signoff/eco1_full
+	$(MAKE) signoff-own-eco1
+
+signoff-front-eco1: eco1-sources
+	signoff run $(ECO1_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/eco1_front
 
 # The project's own checks of what the command does not measure, on the
 # block after its ECO: scan shift through every chain, control outputs after
@@ -71,6 +97,26 @@ signoff-own: eco
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: every own check passed"
+
+# The same checks on the layout of ECO 1: scan shift through every chain with
+# the new flops, the four-state check of the patched RTL, floorplan settings
+# of the layout before fill, the remaining targets, GDS layers and clock
+# trees, and the hand-off views of release 1.1.
+OWN_CHECKS_ECO1 := "scan-shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAINS=$(ECO1_RESULTS)/scan_chains.csv SCAN_SHIFT_DIR=$(BUILD)/scan_shift_eco1" \
+                   "xcheck-eco1" \
+                   "check-floorplan PLACED_DEF=$(ECO1_RESULTS)/6_0_eco1_unfilled.def" \
+                   "check-targets TARGETS_DEF=$(ECO1_DEF)" \
+                   "check-gds-layers LAYERS_GDS=$(ECO1_RESULTS)/6_final.gds" \
+                   "report-clock-trees ROUTED_DEF=$(ECO1_DEF) ROUTED_SPEF=$(ECO1_RESULTS)/6_final.spef" \
+                   "power-sources-check"
+
+signoff-own-eco1: eco1
+	@failed=""; \
+	for check in $(OWN_CHECKS_ECO1); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own-eco1: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own-eco1: every own check passed"
 
 # Feed points for the sign-off configuration, as the floorplan writes them
 POWER_SOURCES_HEADER := 7

@@ -329,8 +329,9 @@ Address   Name                 Type  Reset       Release  Fields
 0x214     ``NONMIN_GRANTS``    CNT   0           1.1      [15:0] grants whose ``nonmin`` bit is set
 ========  ===================  ====  ==========  =======  =============================================
 
-Counters saturate at 0xFFFF. When a write clears a counter in the same cycle
-as an event, the counter reads 1 afterwards.
+Counters saturate at 0xFFFF. When a write clears a counter in a cycle with
+events, the counter afterwards holds the events of that cycle, which is 1 or
+2 for every counter.
 
 Grant counters
 --------------
@@ -354,6 +355,12 @@ grants that take non-minimal paths, from which it tunes ``NONMIN_PENALTY``,
   grants leaves ``GRANTS`` at 2.
 * A core reset clears both, as it clears every counter. The AXI reset leaves
   them counting; a clearing write aborted by it either clears both or neither.
+
+``GRANTS`` saturates first, and ``NONMIN_GRANTS`` goes on counting after it.
+A pair of readings gives the non-minimal share only while ``GRANTS`` reads
+below 0xFFFF, which holds for at least 32,767 cycles (38.5 us) after a clear.
+Software reads ``NONMIN_GRANTS`` before ``GRANTS``, so that the pair never
+shows more non-minimal grants than grants.
 
 A configuration write takes effect in the core within 4 ``clk`` cycles of its
 response. Requests already in the pipeline may be scored with the old or the
@@ -385,6 +392,6 @@ Two grants on one VC in a cycle             both only if the VC has two credits 
 Two grants drawing on the shared pool       both only if the pool has two credits free or the first used a dedicated credit
 Two credit returns on one VC                both apply, return 0 first
 Heads of several sources on one VC          granted in turns, as given under Grants
-AXI write and core update of one register   configuration is written only by AXI; a counter clear and event gives 1
+AXI write and core update of one register   configuration is written only by AXI; a counter cleared with events holds them
 AXI read and write together                 the write is served first
 ==========================================  ======================================================

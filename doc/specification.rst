@@ -720,10 +720,11 @@ name in both netlists, so each boundary is found in the 1.0 database by the
 register's instance name and output pin. Buffers in a cone are not copied,
 because they carry no function and the repair buffers the copied nets as
 the 1.0 placement needs. Gates and inverters are copied with their
-synthesized cell. The walk found 125 cells, of which 2 are buffers, so 123
-gates are copied. Shared logic such as the write strobe and the core reset
-term is copied, not shared, which costs about ten gates and keeps every 1.0
-net's function as it was.
+synthesized cell, 148 of them. Shared logic such as the write strobe and the
+core reset term is copied, not shared, which costs about ten gates and keeps
+every 1.0 net's function as it was. A boundary value often has buffered
+copies across the block (the core reset, the scan enable), and each new pin
+joins the copy nearest to its cell.
 
 The read data multiplexer is an AND-OR of 14 register kinds over 32 bits.
 Its cone in the patched netlist is large and restructured throughout, while
@@ -739,14 +740,15 @@ nothing.
 Placement
 ---------
 
-The fill cells are taken out, and every 1.0 cell is locked. The new cells
-start at the centroid of the cells that they connect to and are legalized
-into free sites, so they sit between their boundary registers. The counters
+The fill cells are taken out, and every 1.0 cell is locked in each
+legalization. The new cells start at the centroid of the cells that they
+connect to and are legalized into free sites, so they sit between their
+boundary registers. The counters
 lie between the notch output registers (around x = 66 to 110 um,
 y = 60 to 78 um) and the configuration registers (x = 110 to 160 um,
-y = 8 to 60 um), where the placed utilization is about 55%. After the
-legalization every 1.0 cell is unlocked with its place unchanged, and the
-fill is placed again.
+y = 8 to 60 um), where the placed utilization is about 55%. The fill is placed
+again only after the last route, so no 1.0 cell has to give way to a new
+one (design review, R23).
 
 Clock tree
 ----------
@@ -774,12 +776,15 @@ chain they stay within 6% of each other, inside the 10% allowed.
 Timing repair
 -------------
 
-The repair runs as in the 1.0 ECO stage, in both modes: slew, capacitance
+The new cells are routed and extracted before any repair, so that the
+repair sees their wires and the new clock leaves (design review, R24). The
+repair then runs as in the 1.0 ECO stage, in both modes: slew, capacitance
 and fanout, then setup at SS, then hold at FF to 12 ps plus the 4 ps guard,
-on the constraints written as plain numbers from the 1.0 database. Every
-1.0 cell is marked do-not-touch during repair, so that only the new cells
-are resized and buffers go only on nets that the ECO changed or that
-already fail. The counter path runs from a grant register through a
+on the constraints written as plain numbers from the 1.0 database. Setup is
+repaired to 10 ps, because the counters read up to 7 ps worse after the
+final extraction than in the repair of a first trial. Every 1.0 cell is
+marked do-not-touch during repair, so that only the new cells are resized
+and buffers go only on nets that the ECO changed or that already fail. The counter path runs from a grant register through a
 population count, a 16-bit increment, saturation and the clear multiplexer,
 about 12 gates, and about 60 um of wire from the notch registers, against
 a 1,176 ps period. The 1.0 block's worst setup path has 43.9 ps of slack
@@ -793,15 +798,19 @@ Routing
 
 The nets whose pins changed, the nets of every new or resized cell and the
 nets of moved cells lose their wires and are routed again incrementally, as
-in the 1.0 ECO stage. The router keeps the other wires.
+in the 1.0 ECO stage, once after the edits and once after the repair. The
+router keeps the other wires.
 
 Frozen table
 ------------
 
 The ECO's sign-off configuration compares its layout with the 1.0 database.
 It keeps the ports, pins, pin order, outline, placement and clock tree. Only
-the new registers and clock gate are excepted, as new clock sinks, and only
-the read data and error registers, as the registers whose cones changed.
+the new clock sinks and tree cells are excepted: the 33 new registers, the
+new clock gate and its two buffers. The read data and error registers keep
+their clock and place, and no item of the table covers their logic, which
+the equivalence check proves against the patched netlist (design review,
+R22).
 
 Size
 ----
@@ -813,18 +822,20 @@ the sign-off configuration at twice the estimate.
 Item                                                Estimate  Limit
 ==================================================  ========  =======
 New registers and clock gate                        34
-Copied cone gates                                   123
+Copied cone gates                                   148
 Read data and error patch                           35
 Clock buffers                                       2
-Hold and repair buffers                             50
-Cells added                                         244       488
+Hold and repair buffers                             43
+Cells added                                         262       524
 Cells removed                                       0         0
 Cells moved                                         0         0
-New nets                                            210
+New nets                                            262
 1.0 nets with new or lost pins                      115
-Nets routed again                                   325       650
+Nets routed again                                   377       754
 ==================================================  ========  =======
 
-The 1.0 nets with new or lost pins are about 60 boundary nets, 17 read data
-and error inputs, 33 scan inputs split by an inserted register, and the
-scan enable and clock leaves that gain a load.
+Each new cell drives one new net. The hold buffers are one for each of the
+33 new scan inputs and ten for other paths. The 1.0 nets with new or lost
+pins are about 60 boundary nets, 17 read data and error inputs, 33 scan
+inputs split by an inserted register, and the scan enable and clock leaves
+that gain a load.

@@ -32,3 +32,16 @@ $(ECO1_RTL_FILES): $(ECO1_STAMP)
 	@test -s $@
 
 eco1-sources: $(ECO1_STAMP)
+
+# -----------------------------------------------------------------------------
+# Four-state check of the patched RTL
+# -----------------------------------------------------------------------------
+
+.PHONY: xcheck-eco1
+
+xcheck-eco1: $(ECO1_STAMP)
+	rm -rf $(ECO1_DIR)/xcheck
+	mkdir -p $(ECO1_DIR)/xcheck
+	$(call xcheck_run,$(ECO1_RTL_FILES),$(ECO1_DIR)/xcheck) || { cat $(ECO1_DIR)/xcheck/sim.log; exit 1; }
+	cat $(ECO1_DIR)/xcheck/sim.log
+	@grep -q "^xcheck: PASS" $(ECO1_DIR)/xcheck/sim.log || { echo "xcheck: no PASS line in $(ECO1_DIR)/xcheck/sim.log"; exit 1; }

@@ -17,6 +17,10 @@ ECO1_MAKE      = $(FLOW_MAKE) NUM_CORES=$(ECO_CORES) FLOW_VARIANT=$(ECO1_VARIANT
 # the clock tree gave each counter of the release.
 ECO1_CLOCK_BUFFER := BUFx6f_ASAP7_75t_L
 
+# Setup is repaired 10 ps beyond the margin. The first run's counter paths
+# read up to 7 ps worse after the final extraction than in the repair.
+ECO1_SETUP_GUARD  := 10
+
 ECO1_FILES := flow/eco1.mk flow/eco1_cones.tcl flow/eco1.tcl flow/config.mk tools/tools.mk tools/eco1.mk \
               flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
               $(ECO1_SYNTH_NETLIST)
@@ -40,7 +44,7 @@ $(FLOW_STAMPS)/eco1.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/eco1.inputs
 	  ECO1_CONES=$(abspath $(ECO1_CONES))
 	$(ECO1_MAKE) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1 \
 	  ECO1_SOURCE=$(abspath $(ECO_RESULTS)) ECO1_CONES=$(abspath $(ECO1_CONES)) \
-	  ECO1_CHAINS=$(abspath $(FLOW_RESULTS)/scan_chains.csv) ECO1_CLOCK_BUFFER=$(ECO1_CLOCK_BUFFER) \
+	  ECO1_CHAINS=$(abspath $(FLOW_RESULTS)/scan_chains.csv) ECO1_CLOCK_BUFFER=$(ECO1_CLOCK_BUFFER) ECO1_SETUP_GUARD=$(ECO1_SETUP_GUARD) \
 	  ECO_CONSTRAINTS=$(abspath constraints) ECO_HOLD_CONSTRAINTS=$(abspath $(ECO_WORK)) \
 	  ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 	$(ECO1_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

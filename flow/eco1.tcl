@@ -332,7 +332,7 @@ proc cone_net {name} {
     return $net
   }
   if {![info exists new_net($name)]} {
-    set new_net($name) [odb::dbNet_create $block [new_name $name]]
+    set new_net($name) [odb::dbNet_create $block "eco1_net_$name"]
   }
   return $new_net($name)
 }
@@ -383,7 +383,7 @@ proc add_gate {master name connections} {
 
 proc patch_net {name} {
   global block new_net
-  set new_net(patch_$name) [odb::dbNet_create $block "eco1_patch_$name"]
+  set new_net(patch_$name) [odb::dbNet_create $block "eco1_net_patch_$name"]
   return $new_net(patch_$name)
 }
 
@@ -569,13 +569,13 @@ proc clock_leaves {net} {
 # the nearest leaf below that gate.
 set clock_buffer_master $::env(ECO1_CLOCK_BUFFER)
 array set gate_groups {}
+set port_clocked {}
 foreach entry $registers {
   lassign $entry name master kind source
   set inst $new_inst($name)
   set clock_pin [$inst findITerm CLK]
   if {$kind eq "port"} {
-    set root [[$block findBTerm $source] getNet]
-    $clock_pin connect [nearest_net [clock_leaves $root] [centre $inst]]
+    lappend port_clocked [list $inst $source]
   } elseif {[info exists new_inst($source)]} {
     regexp {^(.*)\.value\[\d+\]\$_DFF_P_$} $name -> group
     lappend gate_groups($source,$group) $inst
@@ -590,11 +590,11 @@ foreach key [lsort [array names gate_groups]] {
   lassign [split $key ,] gate group
   set gated [[$new_inst($gate) findITerm GCLK] getNet]
   if {$gated eq "NULL"} {
-    set gated [odb::dbNet_create $block [new_name "[string map {. _} $gate]_clock"]]
+    set gated [odb::dbNet_create $block "eco1_net_[string map {. _} $gate]_clock"]
     [$new_inst($gate) findITerm GCLK] connect $gated
   }
   set suffix [incr clock_buffers]
-  set leaf [odb::dbNet_create $block "eco1_clock_leaf_$suffix"]
+  set leaf [odb::dbNet_create $block "eco1_net_clock_leaf_$suffix"]
   set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer_master] "eco1_clock_buffer_$suffix"]
   set new_inst(clock_buffer_$suffix) $buffer
   [$buffer findITerm A] connect $gated
@@ -607,8 +607,22 @@ foreach key [lsort [array names gate_groups]] {
   lassign [mean_place $places] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  lappend gate_buffers($gate) [list $x $y]
 }
 puts "ECO 1: $clock_buffers clock buffers behind new clock gates"
+
+# A new gate moves beside its buffers, so that its output net stays short,
+# and then joins the nearest leaf of its clock's tree.
+foreach entry $port_clocked {
+  lassign $entry inst port
+  set name [string map {\\ ""} [$inst getName]]
+  if {[info exists gate_buffers($name)]} {
+    lassign [mean_place $gate_buffers($name)] x y
+    $inst setLocation $x $y
+  }
+  set root [[$block findBTerm $port] getNet]
+  [$inst findITerm CLK] connect [nearest_net [clock_leaves $root] [centre $inst]]
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -735,17 +749,74 @@ global_connect
 legalize
 
 # -----------------------------------------------------------------------------
+# Incremental routing
+# -----------------------------------------------------------------------------
+
+# A net is routed again where its pins changed or one of its cells is new,
+# resized or moved. The router keeps every other wire.
+array set routed_again {}
+proc route_changes {cells_before pins_before} {
+  global block drc_report routed_again
+  set cells_after [cell_state $block]
+  set pins_after  [net_pins $block]
+  array set touched {}
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      set touched($name) 1
+    }
+  }
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          set touched([$net getName]) 1
+        }
+      }
+    }
+  }
+  set unwired 0
+  foreach name [array names touched] {
+    set routed_again($name) 1
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  puts "ECO 1: [array size touched] nets touched, $unwired of them had wires"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco1_congestion.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  if {![design_is_routed -verbose]} {
+    error "nets are left unrouted after ECO 1's detailed route"
+  }
+}
+
+route_changes $original_cells $original_pins
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
-# Cells of the release are not touched, so that buffers go only on nets
-# that the ECO changed and only new cells are resized.
+# The new nets are routed and extracted first, so that the repair sees
+# their wires. Cells of the release are not touched, so that buffers go only
+# on nets that the ECO changed and only new cells are resized. Setup is
+# repaired with a guard for the difference between this extraction and
+# sign-off's.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+annotate_scenes $::env(OBJECTS_DIR)/6_0_eco1_routed.spef
+set routed_figures [mode_figures]
+
+global_route -start_incremental
+set routed_cells [cell_state $block]
+set routed_pins  [net_pins $block]
 foreach inst $release_insts {
   $inst setDoNotTouch 1
 }
 
 set changes {}
-set state [cell_state $block]
+set state $routed_cells
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + $::env(ECO1_SETUP_GUARD)}]
 foreach mode $modes {
   set_mode $setup_mode($mode)
 
@@ -754,7 +825,7 @@ foreach mode $modes {
   lappend changes [list "slew, cap and fanout" $mode {*}[cell_changes $state $next]]
   set state $next
 
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -setup_margin $setup_margin \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   set next [cell_state $block]
   lappend changes [list "setup" $mode {*}[cell_changes $state $next]]
@@ -774,56 +845,17 @@ foreach inst $release_insts {
 
 global_connect
 legalize
-
-# -----------------------------------------------------------------------------
-# Incremental routing
-# -----------------------------------------------------------------------------
+route_changes $routed_cells $routed_pins
 
 set final_cells [cell_state $block]
-set final_pins  [net_pins $block]
-
 set moved 0
 dict for {name cell} $original_cells {
   if {![dict exists $final_cells $name]} {
     continue
   }
-  set after [dict get $final_cells $name]
-  if {[lrange $after 1 2] ne [lrange $cell 1 2]} {
+  if {[lrange [dict get $final_cells $name] 1 2] ne [lrange $cell 1 2]} {
     incr moved
   }
-}
-
-array unset touched
-dict for {name pins} $final_pins {
-  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne $pins} {
-    set touched($name) 1
-  }
-}
-dict for {name cell} $final_cells {
-  if {![dict exists $original_cells $name] || [dict get $original_cells $name] ne $cell} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        set touched([$net getName]) 1
-      }
-    }
-  }
-}
-
-set unwired 0
-foreach name [array names touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
-}
-puts "ECO 1: [array size touched] nets touched, $unwired of them had wires"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco1_congestion.rpt
-detailed_route -output_drc $drc_report -verbose 1
-if {![design_is_routed -verbose]} {
-  error "nets are left unrouted after ECO 1's detailed route"
 }
 set stream [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $stream]]
@@ -832,6 +864,9 @@ close $stream
 # -----------------------------------------------------------------------------
 # Fill and supplies
 # -----------------------------------------------------------------------------
+
+# The floorplan check counts placed area, so it reads the layout before fill.
+write_def $::env(RESULTS_DIR)/6_0_eco1_unfilled.def
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -853,19 +888,24 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 set lines {}
 lappend lines "ECO 1 on [file join $source_dir 6_final.odb]"
-lappend lines "Margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps, repaired to $::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_GUARD) ps"
+lappend lines "Margins: setup $::env(SETUP_SLACK_MARGIN) ps, repaired to $::env(SETUP_SLACK_MARGIN) + $::env(ECO1_SETUP_GUARD) ps, hold $::env(HOLD_SLACK_MARGIN) ps, repaired to $::env(HOLD_SLACK_MARGIN) + $::env(ECO_HOLD_GUARD) ps"
 lappend lines ""
 lappend lines "Slack (ps) of release 1.0 and after ECO 1, with extracted parasitics"
 lappend lines ""
-lappend lines [format "%-6s %-9s  %-17s  %-19s  %s" "" "" "worst slack" "TNS" "under margin"]
-lappend lines [format "%-6s %-9s  %8s %8s  %9s %9s  %6s %6s" mode check "1.0" "1.1" "1.0" "1.1" "1.0" "1.1"]
+lappend lines "(first route: the new cells routed, before their repair)"
+lappend lines ""
+lappend lines [format "%-6s %-9s  %-26s  %-29s  %s" "" "" "worst slack" "TNS" "under margin"]
+lappend lines [format "%-6s %-9s  %8s %8s %8s  %9s %9s %9s  %6s %6s %6s" mode check \
+  "1.0" "first" "1.1" "1.0" "first" "1.1" "1.0" "first" "1.1"]
 foreach mode $modes {
   foreach check {setup hold} {
     set corner [expr {$check eq "setup" ? "SS" : "FF"}]
     lassign [dict get $before_figures $mode $check] worst_before total_before under_before
+    lassign [dict get $routed_figures $mode $check] worst_routed total_routed under_routed
     lassign [dict get $after_figures $mode $check] worst_after total_after under_after
-    lappend lines [format "%-6s %-9s  %8.2f %8.2f  %9.2f %9.2f  %6d %6d" $mode "$check $corner" \
-      $worst_before $worst_after $total_before $total_after $under_before $under_after]
+    lappend lines [format "%-6s %-9s  %8.2f %8.2f %8.2f  %9.2f %9.2f %9.2f  %6d %6d %6d" $mode "$check $corner" \
+      $worst_before $worst_routed $worst_after $total_before $total_routed $total_after \
+      $under_before $under_routed $under_after]
   }
 }
 lappend lines ""
@@ -886,7 +926,7 @@ lappend lines ""
 lappend lines [format "%-32s %d" "Release cells moved" $moved]
 lappend lines [format "%-32s %d" "Scan flops inserted" $scan_inserted]
 lappend lines [format "%-32s %d to %d" "Chain lengths" $shortest $longest]
-lappend lines [format "%-32s %d" "Nets routed again" [array size touched]]
+lappend lines [format "%-32s %d" "Nets routed again" [array size routed_again]]
 lappend lines [format "%-32s %d" "Router violations" $violations]
 
 set stream [open $report w]

@@ -99,3 +99,39 @@ names  = [
   "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
 ]
 reason = "reserved bits of the two feedback messages, and write data bits that no register holds"
+
+# -----------------------------------------------------------------------------
+# ECO 1 against release 1.0
+# -----------------------------------------------------------------------------
+
+# The start is the release's routed database, as make rebuilds it. The new
+# registers, their clock gate and its two buffers are the only new clock
+# sinks and tree cells. The read data and error registers keep their clock,
+# and the equivalence check proves their changed logic.
+[frozen]
+start  = "build/flow/results/asap7_m7/injection_arbiter/eco/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_config_registers.grant_counter*",
+  "u_config_registers.select[13]*",
+  "eco1_clock_buffer_*",
+]
+reason = "new clock sinks of ECO 1: the 32 counter registers, their clock gate and its two buffers, and the new decode select register"
+
+# The ECO's own targets, at twice the estimates of the specification (ECO 1,
+# Size)
+[[goal]]
+figure = "cells_added"
+max = 524
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 754

@@ -2,8 +2,40 @@
 # handoff.mk    Hand-off views of the routed block and their check
 # =============================================================================
 
-HANDOFF_DIR          := build/handoff
-HANDOFF_WORK         := build/handoff_work
+# -----------------------------------------------------------------------------
+# Releases
+# -----------------------------------------------------------------------------
+
+# Each release is written from its own routed database into its own folder.
+# The newest is the default, and HANDOFF_RELEASE=1.0 builds and checks the
+# views of release 1.0 as they were handed off.
+HANDOFF_RELEASES     := 1.0 1.1
+HANDOFF_RELEASE      := 1.1
+
+HANDOFF_SOURCE_1.0   := $(ECO_RESULTS)/6_final
+HANDOFF_RTL_1.0      := rtl/$(DESIGN_TOP).sv
+HANDOFF_CONFIG_1.0   := $(SIGNOFF_CFG)
+HANDOFF_DIR_1.0      := build/handoff_1.0
+
+HANDOFF_SOURCE_1.1   := $(ECO1_RESULTS)/6_final
+HANDOFF_RTL_1.1      := $(ECO1_SRC)/rtl/$(DESIGN_TOP).sv
+HANDOFF_CONFIG_1.1   := signoff/injection_arbiter_eco1.toml
+HANDOFF_DIR_1.1      := build/handoff
+
+ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
+$(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not one of $(HANDOFF_RELEASES))
+endif
+
+# Routed database, GDS and DEF that every view is written from
+HANDOFF_SOURCE       := $(HANDOFF_SOURCE_$(HANDOFF_RELEASE))
+HANDOFF_DATABASE     := $(HANDOFF_SOURCE).odb
+HANDOFF_GDS          := $(HANDOFF_SOURCE).gds
+HANDOFF_DEF          := $(HANDOFF_SOURCE).def
+HANDOFF_RTL          := $(HANDOFF_RTL_$(HANDOFF_RELEASE))
+HANDOFF_CONFIG       := $(HANDOFF_CONFIG_$(HANDOFF_RELEASE))
+
+HANDOFF_DIR          := $(HANDOFF_DIR_$(HANDOFF_RELEASE))
+HANDOFF_WORK         := $(HANDOFF_DIR)_work
 HANDOFF_STEM         := $(HANDOFF_DIR)/$(DESIGN_TOP)
 HANDOFF_CORNERS      := ss tt ff
 HANDOFF_MODES        := func shift
@@ -14,12 +46,6 @@ HANDOFF_POWER_CORNER := ss
 HANDOFF_POWER_MODE   := func
 HANDOFF_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_SDC          := $(HANDOFF_WORK)/func_views.sdc
-
-# Routed database, GDS and DEF that every view is written from
-HANDOFF_SOURCE       := $(ECO_RESULTS)/6_final
-HANDOFF_DATABASE     := $(HANDOFF_SOURCE).odb
-HANDOFF_GDS          := $(HANDOFF_SOURCE).gds
-HANDOFF_DEF          := $(HANDOFF_SOURCE).def
 
 HANDOFF_TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES), \
                             $(HANDOFF_STEM)_$(mode)_setup_$(HANDOFF_SETUP_CORNER).rpt \
@@ -32,7 +58,7 @@ HANDOFF_VIEWS := $(HANDOFF_STEM).odb $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(H
                  $(HANDOFF_STEM)_pin_order.csv $(HANDOFF_DIR)/derive_stack.py \
                  $(HANDOFF_TIMING_REPORTS) $(HANDOFF_IR_REPORTS)
 
-.PHONY: handoff handoff-check handoff-check-fault
+.PHONY: handoff handoff-check handoff-check-fault handoff-inputs
 
 # The views depend on the flow's results, never on its stage stamps, so that
 # building them runs no stage of the flow.
@@ -40,7 +66,21 @@ handoff: $(HANDOFF_VIEWS)
 
 # Each session of the layout tool takes TOOL_THREADS threads, so the sessions
 # run one at a time.
-.NOTPARALLEL: handoff
+.NOTPARALLEL: handoff handoff-check handoff-check-fault
+
+# Source of the folder's views
+# The stamp changes with the source database's path, so that views written
+# from another release's database are written again even where they are
+# newer than this release's database.
+HANDOFF_SOURCE_STAMP := $(HANDOFF_WORK)/source.txt
+
+handoff-inputs:
+
+$(HANDOFF_SOURCE_STAMP): handoff-inputs
+	@mkdir -p $(@D)
+	@echo "release $(HANDOFF_RELEASE) from $(HANDOFF_SOURCE)" > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 # A session of the layout tool: $(1) its script, $(2) its log, $(3) its
 # outputs, $(4) its own settings
@@ -57,15 +97,15 @@ endef
 # Database, layout, abstract and netlist
 # -----------------------------------------------------------------------------
 
-$(HANDOFF_STEM).odb: $(HANDOFF_DATABASE)
+$(HANDOFF_STEM).odb: $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_STEM).gds: $(HANDOFF_GDS)
+$(HANDOFF_STEM).gds: $(HANDOFF_GDS) $(HANDOFF_SOURCE_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_STEM).lef $(HANDOFF_STEM).v &: $(HANDOFF_DATABASE) flow/handoff_views.tcl
+$(HANDOFF_STEM).lef $(HANDOFF_STEM).v &: $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) flow/handoff_views.tcl
 	$(call handoff_session,flow/handoff_views.tcl,$(HANDOFF_WORK)/abstract.log,$(HANDOFF_STEM).lef $(HANDOFF_STEM).v, \
 	  HANDOFF_SESSION=abstract HANDOFF_LEF=$(HANDOFF_STEM).lef HANDOFF_NETLIST=$(HANDOFF_STEM).v)
 
@@ -97,7 +137,7 @@ $(HANDOFF_SDC): constraints/func.sdc
 
 # One session per corner, because with several corners loaded every view
 # gets the slow corner's clock-to-output.
-$(HANDOFF_STEM)_%.lib $(HANDOFF_STEM)_%.spef: $(HANDOFF_DATABASE) $(HANDOFF_SDC) flow/handoff_views.tcl
+$(HANDOFF_STEM)_%.lib $(HANDOFF_STEM)_%.spef: $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_SDC) flow/handoff_views.tcl
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "$@: no libraries for corner $*"; exit 1; }
 	$(call handoff_session,flow/handoff_views.tcl,$(HANDOFF_WORK)/timing_$*.log,$(HANDOFF_STEM)_$*.lib $(HANDOFF_STEM)_$*.spef, \
 	  HANDOFF_SESSION=timing HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SDC=$(HANDOFF_SDC) \
@@ -117,11 +157,13 @@ handoff_constraints = $(call handoff_session,flow/handoff_constraints.tcl,$(HAND
   HANDOFF_PART=$(HANDOFF_WORK)/$(1)_$(2).sdc HANDOFF_REPORT=$(HANDOFF_STEM)_$(1)_$(2)_$(3).rpt)
 
 $(HANDOFF_WORK)/%_setup.sdc $(HANDOFF_STEM)_%_setup_$(HANDOFF_SETUP_CORNER).rpt: \
-    $(HANDOFF_DATABASE) $(HANDOFF_STEM)_$(HANDOFF_SETUP_CORNER).spef constraints/%.sdc flow/handoff_constraints.tcl
+    $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_SETUP_CORNER).spef constraints/%.sdc \
+    flow/handoff_constraints.tcl
 	$(call handoff_constraints,$*,setup,$(HANDOFF_SETUP_CORNER),max)
 
 $(HANDOFF_WORK)/%_hold.sdc $(HANDOFF_STEM)_%_hold_$(HANDOFF_HOLD_CORNER).rpt: \
-    $(HANDOFF_DATABASE) $(HANDOFF_STEM)_$(HANDOFF_HOLD_CORNER).spef constraints/%.sdc flow/handoff_constraints.tcl
+    $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_HOLD_CORNER).spef constraints/%.sdc \
+    flow/handoff_constraints.tcl
 	$(call handoff_constraints,$*,hold,$(HANDOFF_HOLD_CORNER),min)
 
 $(HANDOFF_STEM)_%.sdc: $(HANDOFF_WORK)/%_setup.sdc $(HANDOFF_WORK)/%_hold.sdc
@@ -149,23 +191,24 @@ $(HANDOFF_DIR)/derive_stack.py: platform/derive_stack.py
 HANDOFF_POWER_SETTINGS := $(HANDOFF_WORK)/power_settings.tcl
 HANDOFF_POWER_LIBERTY   = $(firstword $(HANDOFF_LIBS_$(HANDOFF_POWER_CORNER)))
 
-$(HANDOFF_POWER_SETTINGS): $(SIGNOFF_CFG) $(wildcard signoff/*.toml) scripts/handoff_ir.py
+$(HANDOFF_POWER_SETTINGS): $(HANDOFF_CONFIG) $(wildcard signoff/*.toml) scripts/handoff_ir.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_ir.py settings --config $(SIGNOFF_CFG) --corner $(HANDOFF_POWER_CORNER) \
+	$(PYTHON) scripts/handoff_ir.py settings --config $(HANDOFF_CONFIG) --corner $(HANDOFF_POWER_CORNER) \
 	  --mode $(HANDOFF_POWER_MODE) --rails $(HANDOFF_RAILS) --liberty $(HANDOFF_POWER_LIBERTY) --out $@
 
 HANDOFF_IR_FILES := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_WORK)/ir_$(rail).txt $(HANDOFF_WORK)/ir_$(rail).csv)
 
-$(HANDOFF_IR_FILES) &: $(HANDOFF_DATABASE) $(HANDOFF_STEM)_$(HANDOFF_POWER_CORNER).spef $(HANDOFF_POWER_SETTINGS) \
-    constraints/$(HANDOFF_POWER_MODE).sdc flow/handoff_power.tcl
+$(HANDOFF_IR_FILES) &: $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_POWER_CORNER).spef \
+    $(HANDOFF_POWER_SETTINGS) constraints/$(HANDOFF_POWER_MODE).sdc flow/handoff_power.tcl
 	$(call handoff_session,flow/handoff_power.tcl,$(HANDOFF_WORK)/power.log,$(HANDOFF_IR_FILES), \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_POWER_CORNER))" HANDOFF_SPEF=$(HANDOFF_STEM)_$(HANDOFF_POWER_CORNER).spef \
 	  HANDOFF_CONSTRAINTS=constraints/$(HANDOFF_POWER_MODE).sdc HANDOFF_POWER_SETTINGS=$(HANDOFF_POWER_SETTINGS) \
 	  HANDOFF_RAILS="$(HANDOFF_RAILS)")
 
-$(HANDOFF_STEM)_ir_%.rpt $(HANDOFF_STEM)_ir_%.png: $(HANDOFF_WORK)/ir_%.txt $(HANDOFF_WORK)/ir_%.csv $(HANDOFF_DEF) scripts/handoff_ir.py
+$(HANDOFF_STEM)_ir_%.rpt $(HANDOFF_STEM)_ir_%.png: $(HANDOFF_WORK)/ir_%.txt $(HANDOFF_WORK)/ir_%.csv $(HANDOFF_DEF) \
+    $(HANDOFF_CONFIG) scripts/handoff_ir.py
 	$(PYTHON) scripts/handoff_ir.py report --rail $* --top $(DESIGN_TOP) --corner $(HANDOFF_POWER_CORNER) \
-	  --mode $(HANDOFF_POWER_MODE) --config $(SIGNOFF_CFG) --database $(HANDOFF_DATABASE) --def $(HANDOFF_DEF) \
+	  --mode $(HANDOFF_POWER_MODE) --config $(HANDOFF_CONFIG) --database $(HANDOFF_DATABASE) --def $(HANDOFF_DEF) \
 	  --summary $(HANDOFF_WORK)/ir_$*.txt --voltages $(HANDOFF_WORK)/ir_$*.csv --sources $(HANDOFF_WORK)/sources_$*.csv \
 	  --liberty $(HANDOFF_POWER_LIBERTY) --report $(HANDOFF_STEM)_ir_$*.rpt --picture $(HANDOFF_STEM)_ir_$*.png
 
@@ -176,10 +219,10 @@ $(HANDOFF_STEM)_ir_%.rpt $(HANDOFF_STEM)_ir_%.png: $(HANDOFF_WORK)/ir_%.txt $(HA
 # The routed DEF gives the outline only, and is read without a rule, so that
 # the check runs no stage of the flow either. The constraints are read in
 # sessions of the layout tool's timer on the hand-off netlist.
-HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl rtl/$(DESIGN_TOP).sv \
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl $(HANDOFF_RTL) \
                   --def $(HANDOFF_DEF) --database $(HANDOFF_DATABASE) --constraints constraints \
                   --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --rails $(HANDOFF_RAILS) \
-                  --signoff-config $(SIGNOFF_CFG) --stack-script platform/derive_stack.py \
+                  --signoff-config $(HANDOFF_CONFIG) --stack-script platform/derive_stack.py \
                   --setup-corner $(HANDOFF_SETUP_CORNER) --hold-corner $(HANDOFF_HOLD_CORNER) \
                   --setup-libraries $(HANDOFF_LIBS_$(HANDOFF_SETUP_CORNER)) \
                   --hold-libraries $(HANDOFF_LIBS_$(HANDOFF_HOLD_CORNER)) \
@@ -188,7 +231,7 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl rtl
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
 COMMA         := ,
 
-handoff-check: handoff
+handoff-check: handoff $(HANDOFF_RTL)
 	$(HANDOFF_CHECK) --views $(HANDOFF_DIR)
 
 # A fault case: its folder holds links to the views, with the case's own
@@ -214,7 +257,7 @@ endef
 #   stack_edited     a stack script that differs from the project's
 #   report_cut       a setup report without its summary
 #   ir_picture_cut   a drop map cut short
-handoff-check-fault: handoff
+handoff-check-fault: handoff $(HANDOFF_RTL)
 	$(call handoff_fault,pin_removed,rm $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib && \
 	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
 	  > $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib,FAIL  Liberty ss pins: 1 missing (grant0_valid))

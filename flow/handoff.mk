@@ -21,6 +21,7 @@ HANDOFF_SOURCE_1.1   := $(ECO1_RESULTS)/6_final
 HANDOFF_RTL_1.1      := $(ECO1_SRC)/rtl/$(DESIGN_TOP).sv
 HANDOFF_CONFIG_1.1   := signoff/injection_arbiter_eco1.toml
 HANDOFF_DIR_1.1      := build/handoff
+HANDOFF_PREVIOUS_1.1 := 1.0
 
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not one of $(HANDOFF_RELEASES))
@@ -47,6 +48,13 @@ HANDOFF_POWER_MODE   := func
 HANDOFF_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_SDC          := $(HANDOFF_WORK)/func_views.sdc
 
+# The abstract and the Liberty pins must equal those of the release before,
+# whose abstract and Liberty views are built in its own folder as needed.
+HANDOFF_PREVIOUS       := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
+HANDOFF_PREVIOUS_STEM  := $(HANDOFF_DIR_$(HANDOFF_PREVIOUS))/$(DESIGN_TOP)
+HANDOFF_PREVIOUS_VIEWS := $(if $(HANDOFF_PREVIOUS),$(HANDOFF_PREVIOUS_STEM).lef \
+                            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREVIOUS_STEM)_$(corner).lib))
+
 HANDOFF_TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES), \
                             $(HANDOFF_STEM)_$(mode)_setup_$(HANDOFF_SETUP_CORNER).rpt \
                             $(HANDOFF_STEM)_$(mode)_hold_$(HANDOFF_HOLD_CORNER).rpt)
@@ -58,7 +66,7 @@ HANDOFF_VIEWS := $(HANDOFF_STEM).odb $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(H
                  $(HANDOFF_STEM)_pin_order.csv $(HANDOFF_DIR)/derive_stack.py \
                  $(HANDOFF_TIMING_REPORTS) $(HANDOFF_IR_REPORTS)
 
-.PHONY: handoff handoff-check handoff-check-fault handoff-inputs
+.PHONY: handoff handoff-check handoff-check-fault handoff-previous handoff-inputs
 
 # The views depend on the flow's results, never on its stage stamps, so that
 # building them runs no stage of the flow.
@@ -228,20 +236,33 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl $(H
                   --hold-libraries $(HANDOFF_LIBS_$(HANDOFF_HOLD_CORNER)) \
                   --timing-tool "$(PNR_RUN)" --sdc-script scripts/check_handoff_sdc.tcl \
                   --threads $(TOOL_THREADS) --work $(HANDOFF_WORK)/check
+HANDOFF_COMPARE = $(PYTHON) scripts/compare_release.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \
+                    --release $(HANDOFF_RELEASE) --previous $(HANDOFF_PREVIOUS) \
+                    --previous-views $(HANDOFF_DIR_$(HANDOFF_PREVIOUS))
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
 COMMA         := ,
 
-handoff-check: handoff $(HANDOFF_RTL)
-	$(HANDOFF_CHECK) --views $(HANDOFF_DIR)
+# The previous release's abstract and Liberty views, from its own database
+handoff-previous:
+	@test -n "$(HANDOFF_PREVIOUS)" || { echo "$@: release $(HANDOFF_RELEASE) has no previous release"; exit 1; }
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=$(HANDOFF_PREVIOUS) $(HANDOFF_PREVIOUS_VIEWS)
+
+# The comparison with the previous release runs even where the check fails.
+handoff-check: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-previous)
+	status=0; \
+	$(HANDOFF_CHECK) --views $(HANDOFF_DIR) || status=1; \
+	$(if $(HANDOFF_PREVIOUS),$(HANDOFF_COMPARE) --views $(HANDOFF_DIR) || status=1;) \
+	exit $$status
 
 # A fault case: its folder holds links to the views, with the case's own
-# files in place of some. The check must fail, and on the line given.
+# files in place of some. The check, or the command given as $(4), must
+# fail, and on the line given.
 define handoff_fault
 	@rm -rf $(HANDOFF_FAULT)/$(1)
 	@mkdir -p $(HANDOFF_FAULT)/$(1)
 	@for view in $(HANDOFF_VIEWS); do ln -s $(abspath $(HANDOFF_DIR))/$$(basename $$view) $(HANDOFF_FAULT)/$(1)/; done
 	$(2)
-	@if $(HANDOFF_CHECK) --views $(HANDOFF_FAULT)/$(1) > $(HANDOFF_FAULT)/$(1).log 2>&1; then \
+	@if $(or $(4),$(HANDOFF_CHECK)) --views $(HANDOFF_FAULT)/$(1) > $(HANDOFF_FAULT)/$(1).log 2>&1; then \
 	   cat $(HANDOFF_FAULT)/$(1).log; echo "$@: case $(1) passed"; exit 1; \
 	 fi
 	@grep "$(3)" $(HANDOFF_FAULT)/$(1).log || \
@@ -257,7 +278,11 @@ endef
 #   stack_edited     a stack script that differs from the project's
 #   report_cut       a setup report without its summary
 #   ir_picture_cut   a drop map cut short
-handoff-check-fault: handoff $(HANDOFF_RTL)
+# and, against the previous release:
+#   lef_pin_moved        a LEF with req_valid[0] one M4 track higher
+#   lef_obstruction_cut  a LEF without the M7 obstruction over the L's upper arm
+#   liberty_pin_dropped  the SS Liberty without one output pin
+handoff-check-fault: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-previous)
 	$(call handoff_fault,pin_removed,rm $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib && \
 	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
 	  > $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib,FAIL  Liberty ss pins: 1 missing (grant0_valid))
@@ -278,4 +303,17 @@ handoff-check-fault: handoff $(HANDOFF_RTL)
 	  > $(HANDOFF_FAULT)/report_cut/$(DESIGN_TOP)_func_setup_$(HANDOFF_SETUP_CORNER).rpt,FAIL  timing func setup $(HANDOFF_SETUP_CORNER): no summary)
 	$(call handoff_fault,ir_picture_cut,rm $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png && \
 	  head -c 2000 $(HANDOFF_STEM)_ir_VDD.png > $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png,FAIL  IR VDD picture: can't be read)
+ifneq ($(HANDOFF_PREVIOUS),)
+	$(call handoff_fault,lef_pin_moved,rm $(HANDOFF_FAULT)/lef_pin_moved/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_pin_moved.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/lef_pin_moved/$(DESIGN_TOP).lef,FAIL  LEF pins: 1 of [0-9]* differ from $(HANDOFF_PREVIOUS) .req_valid\[0\]: M4,$(HANDOFF_COMPARE))
+	$(call handoff_fault,lef_obstruction_cut,rm $(HANDOFF_FAULT)/lef_obstruction_cut/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_obstruction_removed.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/lef_obstruction_cut/$(DESIGN_TOP).lef,FAIL  LEF obstructions: 1 of $(HANDOFF_PREVIOUS)'s [0-9]* missing,$(HANDOFF_COMPARE))
+	$(call handoff_fault,liberty_pin_dropped,rm $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib && \
+	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
+	  > $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib,FAIL  Liberty ss pins: 1 of $(HANDOFF_PREVIOUS)'s missing (grant0_valid),$(HANDOFF_COMPARE))
+	@echo "$@: all eleven cases failed as they must"
+else
 	@echo "$@: all eight cases failed as they must"
+endif

@@ -1,0 +1,299 @@
+#!/usr/bin/env python3
+# =============================================================================
+# compare_release.py    Abstract and Liberty pins against the previous release
+# =============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+from check_handoff import liberty_cell, liberty_pins, listing, read_liberty
+
+
+# -----------------------------------------------------------------------------
+# LEF abstract
+# -----------------------------------------------------------------------------
+
+def read_abstract(path, top):
+    """Return the header, pins and obstructions of the macro, lengths in database units."""
+    with open(path) as file:
+        tokens = re.sub(r"#[^\n]*", " ", file.read()).split()
+    position = 0
+    units = 1000
+
+    def statement():
+        nonlocal position
+        end = tokens.index(";", position)
+        words = tokens[position:end]
+        position = end + 1
+        return words
+
+    def length(word):
+        return round(float(word) * units)
+
+    def normalized(words):
+        return tuple(str(length(word)) if re.match(r"^-?\d+(\.\d*)?$", word) else word for word in words)
+
+    def geometry():
+        nonlocal position
+        shapes = []
+        layer = None
+        while tokens[position] != "END":
+            words = statement()
+            if words[0] == "LAYER":
+                layer = " ".join(words[1:])
+            elif words[0] in ("RECT", "POLYGON"):
+                numbers = [word for word in words[1:] if re.match(r"^-?[\d.]+$", word)]
+                options = tuple(word for word in words[1:] if word not in numbers)
+                shapes.append((layer, words[0], options, tuple(length(number) for number in numbers)))
+            else:
+                shapes.append((layer, words[0], normalized(words[1:]), ()))
+            if layer is None:
+                raise ValueError(f"a {words[0]} before any LAYER")
+        position += 1
+        return shapes
+
+    macro = None
+    while position < len(tokens):
+        keyword = tokens[position]
+        if keyword == "UNITS":
+            position += 1
+            while tokens[position] != "END":
+                words = statement()
+                if words[:2] == ["DATABASE", "MICRONS"]:
+                    units = int(words[2])
+            position += 2
+        elif keyword == "END" and tokens[position + 1] == "LIBRARY":
+            break
+        elif keyword == "MACRO":
+            name = tokens[position + 1]
+            if macro is not None:
+                raise ValueError(f"a second macro {name}")
+            position += 2
+            macro = {"name": name, "units": units, "header": {}, "pins": {}, "obstructions": []}
+            while not (tokens[position] == "END" and tokens[position + 1] == name):
+                if tokens[position] == "PIN":
+                    pin_name = tokens[position + 1]
+                    attributes = []
+                    ports = []
+                    position += 2
+                    while not (tokens[position] == "END" and tokens[position + 1] == pin_name):
+                        if tokens[position] == "PORT":
+                            position += 1
+                            ports.append(tuple(sorted(geometry())))
+                        else:
+                            attributes.append(normalized(statement()))
+                    position += 2
+                    if pin_name in macro["pins"]:
+                        raise ValueError(f"pin {pin_name} twice")
+                    macro["pins"][pin_name] = {"attributes": dict((words[0], words[1:]) for words in attributes),
+                                               "ports": tuple(sorted(ports))}
+                elif tokens[position] == "OBS":
+                    position += 1
+                    macro["obstructions"].extend(geometry())
+                else:
+                    words = statement()
+                    macro["header"][words[0]] = normalized(words[1:])
+            position += 2
+        else:
+            statement()
+    if macro is None or macro["name"] != top:
+        raise ValueError(f"no macro {top}")
+    return macro
+
+
+def outline(obstructions):
+    """The union of the obstruction rectangles, as horizontal slabs of merged spans."""
+    rectangles = [shape[3] for shape in obstructions if shape[1] == "RECT"]
+    heights = sorted({y for rectangle in rectangles for y in (rectangle[1], rectangle[3])})
+    slabs = []
+    for low, high in zip(heights, heights[1:]):
+        spans = []
+        for x1, y1, x2, y2 in sorted(rectangles):
+            if y1 <= low and y2 >= high:
+                if spans and x1 <= spans[-1][1]:
+                    spans[-1][1] = max(spans[-1][1], x2)
+                else:
+                    spans.append([x1, x2])
+        spans = tuple(tuple(span) for span in spans)
+        if slabs and slabs[-1][2] == spans and slabs[-1][1] == low:
+            slabs[-1][1] = high
+        elif spans:
+            slabs.append([low, high, spans])
+    return [(x1, low, x2, high) for low, high, spans in slabs for x1, x2 in spans]
+
+
+def gaps(rectangles):
+    """Rectangles of the bounding box outside the slabs, band by band."""
+    if not rectangles:
+        return []
+    left = min(rectangle[0] for rectangle in rectangles)
+    right = max(rectangle[2] for rectangle in rectangles)
+    bands = {}
+    for x1, y1, x2, y2 in rectangles:
+        bands.setdefault((y1, y2), []).append((x1, x2))
+    found = []
+    for (low, high), spans in sorted(bands.items()):
+        position = left
+        for x1, x2 in sorted(spans) + [(right, right)]:
+            if x1 > position:
+                found.append((position, low, x1, high))
+            position = max(position, x2)
+    return found
+
+
+def shape_text(shape, units):
+    layer, kind, options, numbers = shape
+    return " ".join([layer, *options, *(f"{number / units:.3f}" for number in numbers)])
+
+
+# -----------------------------------------------------------------------------
+# Comparisons
+# -----------------------------------------------------------------------------
+
+def compare_outline(macro, previous):
+    units = macro["units"]
+    current, before = outline(macro["obstructions"]), outline(previous["obstructions"])
+    faults = []
+    for keyword in sorted(set(macro["header"]) | set(previous["header"])):
+        if macro["header"].get(keyword) != previous["header"].get(keyword):
+            faults.append(f"{keyword} {' '.join(macro['header'].get(keyword, ('none',)))}, "
+                          f"before {' '.join(previous['header'].get(keyword, ('none',)))}")
+    if current != before:
+        faults.append(f"L of {len(current)} rectangles, before {len(before)}")
+    if not current:
+        faults.append("no obstruction to give the L")
+    width, height = (int(value) / units for value in (macro["header"].get("SIZE") or ("0", "BY", "0"))[0::2])
+    rectangles = ", ".join(" ".join(f"{value / units:.3f}" for value in rectangle) for rectangle in current)
+    notch = ", ".join(f"{(x2 - x1) / units:.3f} x {(y2 - y1) / units:.3f} um" for x1, y1, x2, y2 in gaps(current))
+    return faults, (f"die {width:.3f} x {height:.3f} um ({', '.join(sorted(macro['header']))}), "
+                    f"L of {len(current)} rectangles ({rectangles}), notch {notch or 'none'}")
+
+
+def compare_pins(macro, previous, release, label):
+    units = macro["units"]
+    names, before = set(macro["pins"]), set(previous["pins"])
+    changed = sorted(name for name in names & before if macro["pins"][name] != previous["pins"][name])
+    faults = []
+    if before - names:
+        faults.append(f"{len(before - names)} of {label}'s missing ({listing(before - names)})")
+    if names - before:
+        faults.append(f"{len(names - before)} not in {label} ({listing(names - before)})")
+    if changed:
+        pin, old = macro["pins"][changed[0]], previous["pins"][changed[0]]
+        if pin["attributes"] != old["attributes"]:
+            example = ", ".join(f"{key} {' '.join(pin['attributes'].get(key, ('none',)))}, before "
+                                f"{' '.join(old['attributes'].get(key, ('none',)))}"
+                                for key in sorted(set(pin["attributes"]) | set(old["attributes"]))
+                                if pin["attributes"].get(key) != old["attributes"].get(key))
+        else:
+            shapes = [shape for port in pin["ports"] for shape in port]
+            old_shapes = [shape for port in old["ports"] for shape in port]
+            example = ", ".join(
+                [f"{shape_text(shape, units)} in {release}" for shape in shapes if shape not in old_shapes][:2] +
+                [f"{shape_text(shape, units)} in {label}" for shape in old_shapes if shape not in shapes][:2]) \
+                or "ports grouped otherwise"
+        first = f"{changed[0]}: {example}"
+        faults.append(f"{len(changed)} of {len(names & before)} differ from {label} "
+                      f"({first if len(changed) == 1 else listing(changed, 3) + '; ' + first})")
+    shapes = [shape for pin in macro["pins"].values() for port in pin["ports"] for shape in port]
+    supplies = sum(1 for pin in macro["pins"].values() if pin["attributes"].get("USE", ("SIGNAL",))[0] in ("POWER", "GROUND"))
+    layers = ", ".join(sorted({shape[0] for shape in shapes}))
+    return faults, (f"{len(names | before)} pins compared ({len(names) - supplies} signal, {supplies} supply): "
+                    f"names, directions, uses and {len(shapes)} shapes on {layers or 'no layer'}")
+
+
+def compare_obstructions(macro, previous, label):
+    units = macro["units"]
+    current, before = sorted(macro["obstructions"]), sorted(previous["obstructions"])
+    missing, extra = list(before), []
+    for shape in current:
+        if shape in missing:
+            missing.remove(shape)
+        else:
+            extra.append(shape)
+    faults = []
+    if missing:
+        faults.append(f"{len(missing)} of {label}'s {len(before)} missing "
+                      f"({listing([shape_text(shape, units) for shape in missing], 2)})")
+    if extra:
+        faults.append(f"{len(extra)} not in {label} ({listing([shape_text(shape, units) for shape in extra], 2)})")
+    if not current:
+        faults.append("no obstruction")
+    return faults, f"{len(current)} shapes on {len({shape[0] for shape in current})} layers compared"
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="hand-off folder of the release")
+    parser.add_argument("--previous-views", required=True, help="hand-off folder of the previous release")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--previous", required=True, help="name of the previous release")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    results = []
+
+    def result(ok, name, detail):
+        results.append(ok)
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+
+    label = arguments.previous
+    lef = os.path.join(arguments.views, f"{arguments.top}.lef")
+    previous_lef = os.path.join(arguments.previous_views, f"{arguments.top}.lef")
+    print(f"Release {arguments.release} against {label}: {lef} and {previous_lef}")
+
+    # Abstract
+    try:
+        macro = read_abstract(lef, arguments.top)
+        previous = read_abstract(previous_lef, arguments.top)
+        if macro["units"] != previous["units"]:
+            raise ValueError(f"{macro['units']} database units a micron, {label} {previous['units']}")
+    except (OSError, ValueError, IndexError) as error:
+        for name in ("LEF outline", "LEF pins", "LEF obstructions"):
+            result(False, name, f"can't be compared ({error})")
+    else:
+        for name, compare in (("LEF outline", lambda: compare_outline(macro, previous)),
+                              ("LEF pins", lambda: compare_pins(macro, previous, arguments.release, label)),
+                              ("LEF obstructions", lambda: compare_obstructions(macro, previous, label))):
+            faults, figures = compare()
+            result(not faults, name, "; ".join(faults) if faults else f"{figures}, as in {label}")
+
+    # Liberty pins per corner
+    for corner in arguments.corners:
+        name = f"Liberty {corner} pins"
+        try:
+            found = {}
+            for folder in (arguments.views, arguments.previous_views):
+                library = read_liberty(os.path.join(folder, f"{arguments.top}_{corner}.lib"))
+                pins = liberty_pins(library, liberty_cell(library, arguments.top)[1])
+                found[folder] = {pin: direction for pin, (direction, _) in pins.items()}
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            result(False, name, f"can't be compared ({error})")
+            continue
+        pins, before = found[arguments.views], found[arguments.previous_views]
+        turned = {pin for pin in set(pins) & set(before) if pins[pin] != before[pin]}
+        faults = []
+        if set(before) - set(pins):
+            faults.append(f"{len(set(before) - set(pins))} of {label}'s missing ({listing(set(before) - set(pins))})")
+        if set(pins) - set(before):
+            faults.append(f"{len(set(pins) - set(before))} not in {label} ({listing(set(pins) - set(before))})")
+        if turned:
+            faults.append(f"{len(turned)} with another direction ({listing(turned)})")
+        if not pins:
+            faults.append("no pin")
+        result(not faults, name, "; ".join(faults) or f"{len(pins)} pins, names and directions as in {label}")
+
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if results and all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -77,16 +77,16 @@ handoff: $(HANDOFF_VIEWS)
 .NOTPARALLEL: handoff handoff-check handoff-check-fault
 
 # Source of the folder's views
-# The stamp changes with the source database's path, so that views written
-# from another release's database are written again even where they are
-# newer than this release's database.
+# The stamp holds the content of the source files, not their dates, so that
+# the views are written again after a copy of an older database and in a
+# folder that held another release's views.
 HANDOFF_SOURCE_STAMP := $(HANDOFF_WORK)/source.txt
 
 handoff-inputs:
 
 $(HANDOFF_SOURCE_STAMP): handoff-inputs
 	@mkdir -p $(@D)
-	@echo "release $(HANDOFF_RELEASE) from $(HANDOFF_SOURCE)" > $@.new
+	@{ echo "release $(HANDOFF_RELEASE)"; sha256sum $(HANDOFF_DATABASE) $(HANDOFF_GDS) $(HANDOFF_DEF); } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 

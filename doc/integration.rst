@@ -19,15 +19,22 @@ The outline is 179.82 x 112.32 um (bounding box), with a notch of 71.928 x
 50.49 um at the northeast corner. It was sized from the first synthesis and
 is fixed at the RTL freeze.
 
+This edition describes release 1.1. The figures of sections 2 to 6 are those
+of release 1.0 in run 11, and section 9 gives release 1.1's where they
+differ.
+
 Hand-off views
 ==============
 
 The block is delivered as the views below, which ``make handoff`` builds into
-one folder from the routed database, and which ``make handoff-check`` holds to
-the RTL's ports, the outline, the feed points of the sign-off configuration
-and the project's constraints. Every file name except the stack script's
-begins with ``injection_arbiter``. The timing views and reports rest on the
-memories' typical-only timing model, and their figures are estimates.
+``build/handoff`` from the routed database of ECO 1, and which
+``make handoff-check`` holds to the RTL's ports, the outline, the feed points
+of the sign-off configuration and the project's constraints. Release 1.0's
+views are built from the ECO stage's database into ``build/handoff_1.0`` with
+``make handoff HANDOFF_RELEASE=1.0``, and checked with
+``make handoff-check HANDOFF_RELEASE=1.0``. Every file name except the stack
+script's begins with ``injection_arbiter``. The timing views and reports rest
+on the memories' typical-only timing model, and their figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +45,8 @@ memories' typical-only timing model, and their figures are estimates.
      - Content
    * - Routed database
      - ``.odb``
-     - The ECO stage's routed database, from which every other view is
-       written.
+     - The release's routed database (ECO 1's for release 1.1), from which
+       every other view is written.
    * - GDS
      - ``.gds``
      - Layout on M1 to M7. The kit gives the memories no layout, and each
@@ -296,3 +303,68 @@ estimates:
   timing reports and sign-off
 - the power at the workload, of which the memories take 53.7 mW
 - the IR drop of each rail, in sign-off and in the hand-off's reports
+
+Changes in release 1.1
+======================
+
+Release 1.1 is release 1.0's block with ECO 1, a functional ECO made on the
+routed release 1.0 database. It adds the two counters below to the AXI4-Lite
+register map, as "Injection arbiter: interface and registers", section 5.1,
+specifies them.
+
+The new registers are listed below.
+
+========  ===================  ====  =====  =============================================
+Address   Name                 Type  Reset  Fields
+========  ===================  ====  =====  =============================================
+0x210     ``GRANTS``           CNT   0      [15:0] grants on both grant buses
+0x214     ``NONMIN_GRANTS``    CNT   0      [15:0] grants whose ``nonmin`` bit is set
+========  ===================  ====  =====  =============================================
+
+Nothing else changes for the top. ``make handoff-check`` holds release 1.1's
+views to the patched RTL, the outline and the feed points as it holds
+release 1.0's, and then compares the abstract and the Liberty views with
+release 1.0's. It found no difference in any of the items below.
+
+==================  ==================================================================================
+Item                Compared with release 1.0
+==================  ==================================================================================
+Outline             die of 179.820 x 112.320 um, the L as two rectangles, notch of 71.928 x 50.490 um
+Pins                749 LEF pins (747 signal pins, ``VDD`` and ``VSS``) by name, direction, use and
+                    their 805 shapes on M4, M5 and M7
+Obstructions        34 LEF shapes on 17 layers
+Liberty pins        747 pins by name and direction at SS, TT and FF
+==================  ==================================================================================
+
+The ports of the netlist, Liberty views and SPEF equal the 747 port bits of
+the patched RTL, and the pin order file is release 1.0's, with every port on
+its LEF pin. The supply pins are the same M7 straps, with every feed point on
+them. Both modes' hand-off SDC define ``clk`` and ``aclk`` with the same
+ports, periods and uncertainties as release 1.0's. Their port delays carry
+the clock arrival at the reference register (section 2.1), which moves by up
+to 1.2 ps, so the top must read release 1.1's SDC with release 1.1's views.
+
+The hand-off reports of the two releases read as below, release 1.0's from
+``make handoff handoff-check HANDOFF_RELEASE=1.0`` and release 1.1's from
+``make handoff handoff-check``, both with the hand-off scripts of commit
+f42cad5, on the routed databases whose SHA-256 begins with 67022a87273e
+(1.0) and fdf8a3d8f3e7 (1.1). Slacks are in ps and drops in mV.
+
+===========================  ===========  ===========
+Figure                       Release 1.0  Release 1.1
+===========================  ===========  ===========
+func, setup at SS            +26.728      +2.417
+func, hold at FF             +16.065      +16.065
+shift, setup at SS           +1069.850    +1069.552
+shift, hold at FF            +16.065      +16.065
+Endpoints timed for setup    16,691       16,758
+Worst drop on ``VDD``        13.662       13.665
+Worst drop on ``VSS``        12.278       12.281
+Power at SS (mW)             55.50        55.70
+===========================  ===========  ===========
+
+Release 1.0's figures equal run 11's. Release 1.1's worst setup path ends at
+a bit of a new counter, inside the block. The paths from input ports read
++276.177 ps and those to output ports +287.917 ps for setup at SS, against
++284.108 and +286.755 in release 1.0. The worst drops lie at the same places
+as in section 6, at 2.17% of the supply on ``VDD`` and 1.95% on ``VSS``.

@@ -45,9 +45,10 @@ Scan chains                               12, within 10%      12, 645 to 646 flo
 Views
 =====
 
-``make handoff`` builds the views below into ``build/handoff``, and
-``make handoff-check`` held each to the RTL's ports, the outline, the feed
-points and the project's constraints in run 11 (35 checks passed).
+``make handoff HANDOFF_RELEASE=1.0`` builds the views below into
+``build/handoff_1.0``, and ``make handoff-check`` held each to the RTL's
+ports, the outline, the feed points and the project's constraints in run 11
+(35 checks passed).
 "Injection arbiter: integration notes", section 2, gives each view's content,
 and the rest of those notes what the top must provide.
 

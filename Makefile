@@ -87,7 +87,7 @@ OWN_CHECKS := "scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" \
               "check-targets TARGETS_DEF=$(ECO_DEF)" \
               "check-gds-layers LAYERS_GDS=$(ECO_RESULTS)/6_final.gds" \
               "report-clock-trees ROUTED_DEF=$(ECO_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef" \
-              "handoff-check" \
+              "handoff-check HANDOFF_RELEASE=1.0" \
               "power-sources-check"
 
 signoff-own: eco
@@ -108,6 +108,7 @@ OWN_CHECKS_ECO1 := "scan-shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAIN
                    "check-targets TARGETS_DEF=$(ECO1_DEF)" \
                    "check-gds-layers LAYERS_GDS=$(ECO1_RESULTS)/6_final.gds" \
                    "report-clock-trees ROUTED_DEF=$(ECO1_DEF) ROUTED_SPEF=$(ECO1_RESULTS)/6_final.spef" \
+                   "handoff-check" \
                    "power-sources-check"
 
 signoff-own-eco1: eco1

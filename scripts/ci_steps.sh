@@ -32,6 +32,9 @@ step() {
 # Sign-off of the lock, design description, bench, coverage and mutants
 step front signoff run signoff/injection_arbiter.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_front
 
+# ECO 1: the patched design description and bench, against the same lock
+step eco1-front bash -c "make eco1-sources && signoff run signoff/injection_arbiter_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_front"
+
 # Stack script and the project's own checks on bad inputs
 step stack make check-stack
 step stack-fault make check-stack-fault

@@ -8,25 +8,27 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${BENCH_OUT:-build/bench}
+design_json=${DESIGN_JSON:-design.json}
 mkdir -p "$out"
 
 : "${FLOW_HOME:?FLOW_HOME must point at the flow scripts with the asap7 platform}"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# Sources, runs and the first clock's period from design.json
+# Sources, runs and the first clock's period from the design description
+test -f "$design_json" || { echo "run_bench: no design description $design_json"; exit 1; }
 mapfile -t design < <(python3 -c '
-import json
-d = json.load(open("design.json"))
+import json, sys
+d = json.load(open(sys.argv[1]))
 for f in d["files"] + d["bench"]["files"]:
     print(f)
-')
+' "$design_json")
 mapfile -t runs < <(python3 -c '
-import json
-for r in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, sys
+for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(r)
-')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+' "$design_json")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design_json")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

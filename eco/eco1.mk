@@ -45,3 +45,20 @@ xcheck-eco1: $(ECO1_STAMP)
 	$(call xcheck_run,$(ECO1_RTL_FILES),$(ECO1_DIR)/xcheck) || { cat $(ECO1_DIR)/xcheck/sim.log; exit 1; }
 	cat $(ECO1_DIR)/xcheck/sim.log
 	@grep -q "^xcheck: PASS" $(ECO1_DIR)/xcheck/sim.log || { echo "xcheck: no PASS line in $(ECO1_DIR)/xcheck/sim.log"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Testbench
+# -----------------------------------------------------------------------------
+
+ECO1_BENCH_OUT := $(ECO1_DIR)/bench
+
+.PHONY: eco1-bench eco1-bench-fault
+
+eco1-bench: eco1-sources
+	DESIGN_JSON=$(ECO1_DESIGN) BENCH_OUT=$(ECO1_BENCH_OUT) bash tests/run_bench.sh
+
+# The patched bench must fail on a grant counter check, and on nothing else,
+# when grant bus 1 goes uncounted and when a clear clears only the register
+# written.
+eco1-bench-fault: eco1-sources
+	bash tests/eco1_bench_fault.sh

@@ -3,15 +3,9 @@
 # eco1_bench_fault.sh    ECO 1 bench against mutated grant counters
 # =============================================================================
 #
-# Each case copies the patched sources of ECO 1, its design description and
-# tests/run_bench.sh into a folder of its own under build/eco1/bench_fault,
-# applies its patch from tests/cases to the RTL there, and runs every run of
-# the patched bench. The bench must fail, and only on grant counter checks:
-#
-#   one_bus_not_counted   grants on bus 1 are not counted
-#   clear_written_only    a clear clears only the register written
-#
-# The script fails when a case passes, or fails on another check.
+# Each case runs the whole ECO 1 bench on its own copy of the patched
+# sources under build/eco1/bench_fault, with the case's patch applied to the
+# RTL there. The bench must fail, and on grant counter reads alone.
 
 set -euo pipefail
 
@@ -66,6 +60,7 @@ fault_case() {
   echo "eco1-bench-fault: $name failed as it must"
 }
 
+# Cases
 fault_case one_bus_not_counted tests/cases/eco1_one_bus_not_counted.patch
 fault_case clear_written_only tests/cases/eco1_clear_written_only.patch
 echo "eco1-bench-fault: both cases failed as they must"

@@ -186,7 +186,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      if (axi_busy && axi_op.write && axi_write_begun && !axi_b_seen && !axi_core_reset_hit &&
          axi_steps - axi_later_step == 9)
        model.fail($sformatf("no write response within 8 aclk cycles (address 0x%03h)", axi_op.address));
-@@ -984,15 +1003,23 @@
+@@ -984,15 +1003,28 @@
      wait_cycles(CONFIG_DELAY + 2);
    endtask
  
@@ -203,16 +203,21 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      end
    endtask
  
++  // NONMIN_GRANTS is read first, as software does, so that the pair never
++  // shows more non-minimal grants than grants
 +  task automatic read_grant_counters();
-+    bit [31:0] value;
-+    read_register(GRANTS_ADDRESS, value);
-+    read_register(NONMIN_GRANTS_ADDRESS, value);
++    bit [31:0] nonmin;
++    bit [31:0] total;
++    read_register(NONMIN_GRANTS_ADDRESS, nonmin);
++    read_register(GRANTS_ADDRESS, total);
++    if (nonmin > total)
++      model.fail($sformatf("NONMIN_GRANTS read %0d before GRANTS read %0d", nonmin, total));
 +  endtask
 +
    task automatic check_credit_registers(string where, int first_vc = 0, int last_vc = VCS - 1);
      bit [31:0] value;
      int        total = 0;
-@@ -1101,6 +1128,7 @@
+@@ -1101,6 +1133,7 @@
        ack_hold_dest[d] = 1'b0;
      for (int v = 0; v < VCS; v++)
        credit_hold[v] = 1'b0;
@@ -220,7 +225,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      while (waited < timeout && !(requests_idle() && link_total == 0 && credit_returns.size() == 0 &&
                                   ack_queue.size() == 0 && credit_queue.size() == 0 &&
                                   feedback_queue.size() == 0)) begin
-@@ -1148,6 +1176,10 @@
+@@ -1148,6 +1181,10 @@
    endtask
  
    task automatic axi_reset_assert();
@@ -231,7 +236,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      aresetn = 1'b0;
      axi_reset_steps = 0;
      axi_release_steps = 0;
-@@ -1240,6 +1272,7 @@
+@@ -1240,6 +1277,7 @@
      int first;
      int last;
      real rate;
@@ -239,7 +244,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      fill_dest_pool(DESTINATIONS);
      choose_sources(8);
      auto_credit       = 1'b1;
-@@ -1256,7 +1289,12 @@
+@@ -1256,7 +1294,12 @@
      wait_cycles(300);
      first = grant_count;
      $display("FIGURE steady_start_ns %0.1f", $realtime);
@@ -253,7 +258,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      last = grant_count;
      $display("FIGURE steady_end_ns %0.1f", $realtime);
      generator_on = 1'b0;
-@@ -2189,7 +2227,7 @@
+@@ -2189,7 +2232,7 @@
      int        d;
  
      // Reset value of every register
@@ -262,7 +267,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
        if (register_kind(12'(a)) != REGISTER_NONE)
          addresses.push_back(12'(a));
      foreach (addresses[i])
-@@ -2372,7 +2410,11 @@
+@@ -2372,7 +2415,11 @@
          wait_cycles(random_range(40, 120));
          if (random_range(0, 1) == 0)
            random_configuration_write();
@@ -274,7 +279,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
        generator_on = 1'b0;
        if (random_range(0, 1) == 0)
          drain(1500, $sformatf("random phase %0d", phase));
-@@ -3483,6 +3525,300 @@
+@@ -3483,6 +3530,300 @@
    endtask
  
    // ===========================================================================
@@ -575,7 +580,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
    // Main
    // ===========================================================================
  
-@@ -3598,6 +3934,7 @@
+@@ -3598,6 +3939,7 @@
      if (name == "workload")       return 8000;
      if (name == "random")         return 25000;
      if (name == "feedback_burst") return 40000;
@@ -583,7 +588,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      return 15000;
    endfunction
  
-@@ -3620,6 +3957,8 @@
+@@ -3620,6 +3962,8 @@
      choices_at_start = model.exact_choices;
      lone_at_start    = model.lone_judged;
      errors_at_start  = model.errors;
@@ -592,7 +597,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
      random_state     = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
      if (random_state == 0)
        random_state = 1;
-@@ -3664,6 +4003,9 @@
+@@ -3664,6 +4008,9 @@
        "ack_bank_take":     test_ack_bank_take();
        "ack_stream":        test_ack_stream();
        "ack_forwarding":    test_ack_forwarding();
@@ -602,7 +607,7 @@ diff -ruN a/tb/injection_arbiter_tb.sv b/tb/injection_arbiter_tb.sv
        default:             model.fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -3678,6 +4020,8 @@
+@@ -3678,6 +4025,8 @@
      $display("grants %0d, exact path checks %0d, lone waits judged %0d, cycles %0d", grants,
               model.exact_choices - choices_at_start, model.lone_judged - lone_at_start,
               cycle - test_start);

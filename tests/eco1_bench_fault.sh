@@ -13,7 +13,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${ECO1_FAULT_OUT:-build/eco1/bench_fault}
 design=eco/design_eco1.json
-counter_check='^ERROR cycle [0-9]+: (NONMIN_)?GRANTS reads [0-9]+'
+counter_check='^ERROR cycle [0-9]+: (NONMIN_)?GRANTS reads? [0-9]+'
 
 : "${FLOW_HOME:?FLOW_HOME must point at the flow scripts with the asap7 platform}"
 

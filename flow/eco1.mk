@@ -8,6 +8,7 @@ ECO1_REPORTS  := $(FLOW_WORK)/reports/asap7_m7/injection_arbiter/$(ECO1_VARIANT)
 ECO1_LOGS     := $(FLOW_WORK)/logs/asap7_m7/injection_arbiter/$(ECO1_VARIANT)
 ECO1_DEF      := $(ECO1_RESULTS)/6_final.def
 ECO1_IMAGE    := $(FLOW_WORK)/injection_arbiter_eco1.png
+ECO1_CELLS_IMAGE := $(FLOW_WORK)/injection_arbiter_eco1_cells.png
 ECO1_CONES    := $(ECO1_RESULTS)/eco1_cones.txt
 
 # The ECO runs on the same fixed four cores as the release's ECO stage.
@@ -21,7 +22,7 @@ ECO1_CLOCK_BUFFER := BUFx6f_ASAP7_75t_L
 # read up to 7 ps worse after the final extraction than in the repair.
 ECO1_SETUP_GUARD  := 10
 
-ECO1_FILES := flow/eco1.mk flow/eco1_cones.tcl flow/eco1.tcl flow/config.mk tools/tools.mk tools/eco1.mk \
+ECO1_FILES := flow/eco1.mk flow/eco1_cones.tcl flow/eco1.tcl scripts/eco_picture.py flow/config.mk tools/tools.mk tools/eco1.mk \
               flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
               $(ECO1_SYNTH_NETLIST)
 
@@ -50,4 +51,6 @@ $(FLOW_STAMPS)/eco1.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/eco1.inputs
 	$(ECO1_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(ECO1_DEF) \
 	  IMAGE_FILE=$(ECO1_IMAGE) $(OPENROAD) -no_init -exit flow/save_image.tcl
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(ECO1_DEF) --start $(ECO_DEF) \
+	  --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --out $(ECO1_CELLS_IMAGE)
 	touch $@

@@ -378,7 +378,7 @@ this table was last updated at.
        proved by the equivalence check against the patched netlist.
      - Sign-off of ``injection_arbiter_eco1``: the frozen check passes with
        no excepted name left unmatched.
-     - planned
+     - passes (run 12)
    * - R23
      - The plan places the fill again at the end of its placement step and
        unlocks the 1.0 cells. The clock tree step then adds two clock buffers
@@ -395,7 +395,7 @@ this table was last updated at.
      - The ECO 1 run record: cells moved without a resize (0), a clean
        placement check, and the frozen check's placement item and
        ``cells_moved`` figure (0).
-     - planned
+     - passes (run 12)
    * - R24
      - In the routed 1.0 block at FF, ``grant1_valid`` is clocked at 147 ps
        and the 1.0 counters, whose clock the new counters copy, at 162 to
@@ -413,11 +413,11 @@ this table was last updated at.
        repairs hold at FF in both modes to 12 ps plus the guard at the
        endpoints under it, legalizes the buffers with every other cell locked
        and routes their nets.
-     - The ECO 1 run record: hold at FF in ``func`` and ``shift`` after the
-       last routing, with the worst slack at the D and SI pins of the new
-       registers and at the new gate's enable (at least 12 ps). Sign-off
-       timing of ``injection_arbiter_eco1``.
-     - planned
+     - The ECO 1 stage routes and extracts the new cells before it repairs,
+       and its report gives hold at FF in ``func`` and ``shift`` after the
+       last routing (+16.1 ps in run 12). Sign-off timing of
+       ``injection_arbiter_eco1``.
+     - passes (run 12)
    * - R25
      - A write to ``NONMIN_GRANTS`` with ``s_axi_wstrb`` of 0 is made at the
        edge that ends a cycle with grants on both buses, one of them
@@ -431,10 +431,11 @@ this table was last updated at.
      - The interface specification says, under the register table and in
        the conflicts table, that a counter cleared in a cycle with events
        reads the number of events of that cycle, 1 or 2.
-     - ``+test=grant_counters``: clears to 0x210 and 0x214 with strobes of
-       0, 0x1 and 0xF in cycles with no grant, one grant and two grants,
-       minimal and non-minimal, against the reference model.
-     - planned
+     - ``+test=counter_clear`` (in the registers run): clears to 0x210 and
+       0x214 with random data and strobes, 0 included, swept over 32 offsets
+       against cycles with no grant, one grant and two grants, each checked
+       exactly against the reference model.
+     - passes
    * - R26
      - At 1.913 grants per cycle ``GRANTS`` saturates 34,300 cycles (40 us)
        after a clear, while ``NONMIN_GRANTS`` keeps counting. With 30% of
@@ -449,10 +450,11 @@ this table was last updated at.
        ``GRANTS`` is below 0xFFFF, which holds for at least 32,767 cycles
        (38.5 us) after a clear, and that ``NONMIN_GRANTS`` is read first, so
        that it never exceeds the ``GRANTS`` read after it.
-     - ``+test=grant_counters``: both counters run into saturation with
-       every grant non-minimal and with none, and pairs read in that order
-       are checked to hold ``NONMIN_GRANTS`` at or below ``GRANTS``.
-     - planned
+     - ``+test=counter_saturation``: each counter runs from 0xFFFE past
+       0xFFFF in a cycle with two grants, ``GRANTS`` stays at 0xFFFF while
+       ``NONMIN_GRANTS`` climbs, and every pair is read ``NONMIN_GRANTS``
+       first and checked to hold it at or below ``GRANTS``.
+     - passes
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

@@ -756,8 +756,10 @@ Clock tree
 Each 1.0 counter has its own clock gate, followed by one clock buffer for
 its 16 registers. The new clock gate is joined to the same leaf of the
 ``clk`` tree as the 1.0 counter gates, and drives one buffer of the 1.0
-counters' cell for each new counter, so the new registers see the same
-insertion delay as the 1.0 counters within a few picoseconds. ``select[13]``
+counters' cell for each new counter. The plan expected the new registers
+to see the insertion delay of the 1.0 counters within a few picoseconds.
+Run 12 measured them 33 ps later at SS (266 to 268 ps against 233 ps),
+which the setup and hold repair covers. ``select[13]``
 joins the leaf net of the other select registers behind the decode's clock
 gate. No other clock net changes.
 

@@ -16,3 +16,20 @@ injection_arbiter,setup_slack_ns,0.048138
 injection_arbiter,synth_cells,38138
 injection_arbiter,timed_endpoints,33382
 injection_arbiter,wire_length_um,304000
+injection_arbiter_eco1,bench_grants_per_cycle,1.913
+injection_arbiter_eco1,bench_request_to_grant_cycles,9
+injection_arbiter_eco1,bench_steady_end_ns,3361
+injection_arbiter_eco1,bench_steady_start_ns,538.6
+injection_arbiter_eco1,cell_area_um2,6566.16
+injection_arbiter_eco1,core_area_um2,19571
+injection_arbiter_eco1,die_area_um2,20197.4
+injection_arbiter_eco1,excepted_endpoints,8
+injection_arbiter_eco1,exceptions,8
+injection_arbiter_eco1,hold_slack_ns,0.014063
+injection_arbiter_eco1,max_delays_ns,1.176
+injection_arbiter_eco1,period_ns,1.176
+injection_arbiter_eco1,power_mw,60.8463
+injection_arbiter_eco1,setup_slack_ns,0.044031
+injection_arbiter_eco1,synth_cells,38258
+injection_arbiter_eco1,timed_endpoints,33516
+injection_arbiter_eco1,wire_length_um,307199

@@ -57,7 +57,7 @@ signoff: eco eco1-sources eco1
 	signoff run $(ECO1_CFG) -j 4 --out $(BUILD)/signoff/eco1_full > $(BUILD)/signoff_eco1_full.log 2>&1 & eco=$$!; \
 	wait $$release || failed="$$failed $(SIGNOFF_CFG)"; \
 	wait $$eco || failed="$$failed $(ECO1_CFG)"; \
-	tail -3 $(BUILD)/signoff_full.log $(BUILD)/signoff_eco1_full.log; \
+	tail -n 3 $(BUILD)/signoff_full.log $(BUILD)/signoff_eco1_full.log; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
 	$(MAKE) --no-print-directory signoff-own-eco1 || failed="$$failed signoff-own-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

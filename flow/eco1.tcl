@@ -726,6 +726,54 @@ foreach chain [lsort -integer [array names chain_rows]] {
 close $stream
 
 # -----------------------------------------------------------------------------
+# Gates left driving nothing
+# -----------------------------------------------------------------------------
+
+# A gate whose output lost its last load to the edits is removed, and the
+# nets that it read are looked at in turn. Registers, ports and supplies
+# stay.
+set dead_nets {}
+dict for {name pins} [net_pins $block] {
+  if {[dict exists $original_pins $name] && [dict get $original_pins $name] ne $pins} {
+    lappend dead_nets [$block findNet $name]
+  }
+}
+set gates_removed 0
+while {[llength $dead_nets] > 0} {
+  set next {}
+  foreach net $dead_nets {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fake|TAP|FILL|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [$iterm getNet]
+      }
+    }
+    puts "ECO 1: removed [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr gates_removed
+  }
+  set dead_nets [lsort -unique $next]
+}
+puts "ECO 1: $gates_removed gates left driving nothing removed"
+
+# -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
 
@@ -915,6 +963,7 @@ lappend lines [format "%-32s %d" "New registers and clock gates" [llength $regis
 lappend lines [format "%-32s %d" "Copied cone gates" [llength $cells]]
 lappend lines [format "%-32s %d" "Read data and error patch" [llength [array names new_inst patch_*]]]
 lappend lines [format "%-32s %d" "Clock buffers" $clock_buffers]
+lappend lines [format "%-32s %d" "Gates left driving nothing" $gates_removed]
 lappend lines ""
 lappend lines [format "%-22s %-6s %9s %9s %9s" "repair step" mode inserted resized removed]
 foreach change $changes {

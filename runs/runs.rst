@@ -29,6 +29,8 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 09   full sign-off, record   43,801  +61   0    +12.5  24 gr     0    15,939 core  `Run 09`_
 10   full sign-off, routing  43,707  +48   0    +15.0  10 gr     1    15,939 core  `Run 10`_
 11   release, sign-off pass  43,796  +44   0    +14.1  13 gr     0    15,939 core  `Run 11`_
+12   ECO 1, sign-off slice   44,026  +44   0    +14.1  n/a       0    15,939 core  `Run 12`_
+13   release 1.1, both pass  44,026  +44   0    +14.1  13 gr     0    15,939 core  `Run 13`_
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
@@ -44,7 +46,9 @@ pass. DRC is the router's checker as sign-off runs it. The detailed router's
 own report, which the column does not count, held 226 markers on the notch
 pins in runs 05 and 06, and none from run 07 on. Hold is not judged before the clock
 trees are built. Run 06 routed only the nets that its ECO changed, so it has
-no overflow figure.
+no overflow figure, and neither have runs 12 and 13 for ECO 1, which routed
+only the nets that it changed (run 13's figure is its release 1.0 build).
+Runs 12 and 13 count cells as sign-off does on ECO 1's layout.
 
 .. _Run 01: run01_trial_placement.rst
 .. _Run 02: run02_first_route.rst
@@ -57,3 +61,5 @@ no overflow figure.
 .. _Run 09: run09_release_candidate.rst
 .. _Run 10: run10_release_candidate.rst
 .. _Run 11: run11_release.rst
+.. _Run 12: run12_eco1_trials.rst
+.. _Run 13: run13_release_1_1.rst

@@ -363,7 +363,8 @@ Worst drop on ``VSS``        12.278       12.281
 Power at SS (mW)             55.50        55.70
 ===========================  ===========  ===========
 
-Release 1.0's figures equal run 11's. Release 1.1's worst setup path ends at
+Run 13, the release run of release 1.1, rebuilt both databases with the same
+SHA-256. Release 1.0's figures equal run 11's. Release 1.1's worst setup path ends at
 a bit of a new counter, inside the block. The paths from input ports read
 +276.177 ps and those to output ports +287.917 ps for setup at SS, against
 +284.108 and +286.755 in release 1.0. The worst drops lie at the same places

@@ -4,6 +4,57 @@ Injection arbiter: release notes
 
 .. sectnum::
 
+Release 1.1
+===========
+
+Release 1.1 of ``injection_arbiter`` is release 1.0 with ECO 1, a functional
+ECO on the routed release 1.0 database that adds the counters ``GRANTS``
+(0x210) and ``NONMIN_GRANTS`` (0x214). "Injection arbiter: interface and
+registers", section Grant counters, specifies them, and "Injection arbiter:
+integration notes", section Changes in release 1.1, gives what changed for
+the top. No port, pin, pin order, outline, obstruction, clock or supply
+changed, and the check of the views compared each with release 1.0's.
+
+Its figures come from run 13, made in a fresh clone of commit 865d116 with an
+empty build folder, which ran ``make signoff handoff handoff-check`` in one
+call. That run signed off release 1.0 unchanged and ECO 1's own configuration,
+``injection_arbiter_eco1``, each with ``SIGNOFF PASS`` and 29 checks, and
+passed every own check on both layouts. The release commit adds only
+documents and the run record to that commit.
+
+The figures of both releases are compared below.
+
+========================================  ======================  ======================
+Figure                                    Release 1.0 (run 11)    Release 1.1 (run 13)
+========================================  ======================  ======================
+Setup at SS, both modes (estimate)        +43.9 ps                +44.0 ps
+Hold at FF, both modes                    +14.1 ps                +14.1 ps
+Static IR drop, VDD and VSS (estimate)    2.25%, 2.56%            2.25%, 2.56%
+Power at the workload, SS (estimate)      60.8 mW                 60.8 mW
+Placed cells without taps                 43,796                  44,026
+Scan chains                               12, 645 to 646 flops    12, 645 to 677 flops
+Cells added, removed, moved by ECO 1      n/a                     230, 0, 0
+Nets routed again by ECO 1                n/a                     363
+========================================  ======================  ======================
+
+``make handoff`` builds the views of release 1.1 into ``build/handoff``, and
+``make handoff-check`` holds them to the patched RTL, the outline, the feed
+points and the constraints, and compares the abstract and Liberty views
+with release 1.0's. The views and their checks are those of release 1.0,
+listed below. The top must use release 1.1's SDC with its views, because
+their port delays carry the clock arrival at the reference register, which
+moved by up to 1.2 ps. What the top must do is otherwise unchanged.
+
+The open items of release 1.0 below stay open. ECO 1 adds three:
+
+- The new counter registers are clocked about 33 ps later than release 1.0's
+  counters at SS, which raised the block's clock skew from 59.4 ps to 80.2 ps
+  in sign-off's figures. Setup, hold and sign-off's clock check pass.
+- The ECO stage's own timing reads the counter paths about 50 ps slower than
+  sign-off does. Its repair is therefore conservative there, and the cause
+  was not traced beyond the cell and wire delays of the data path.
+- The bench is at the design description's limit of 12 runs.
+
 Release 1.0
 ===========
 

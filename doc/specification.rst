@@ -735,7 +735,8 @@ inverted counter bit by ``index[0]`` and an AO21 adds it under
 inverters give ``select[13]`` and ``index[0]`` in true form, since the scan
 flip-flops have only an inverted output. The error flag gets one AND2 with
 ``select[13]`` inverted. That is 35 cells, and no 1.0 cell is left driving
-nothing.
+nothing. The stage still looks for gates whose output lost its last load to
+the edits and removes them, and it found none.
 
 Placement
 ---------

@@ -85,7 +85,8 @@ Figure                                      Release 1.0        Release 1.1
 ==========================================  =================  =================
 Setup at SS, ``func``                       +43.9 ps           +44.0 ps
 Setup at SS, ``shift``                      +1,072.6 ps        +1,072.4 ps
-Hold at FF, ``func`` and ``shift``          +14.1 ps           +14.1 ps
+Hold at FF, ``func``                        +14.1 ps           +14.1 ps
+Hold at FF, ``shift``                       +14.1 ps           +14.1 ps
 IR drop, VDD                                2.25%              2.25%
 IR drop, VSS                                2.56%              2.56%
 Power at the workload, SS                   60.82 mW           60.85 mW

@@ -21,7 +21,7 @@ SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha256
 # Keyed on the content of the RTL, constraints, script, platform and tool
 $(SYNTH_STAMP): synth-inputs $(PLATFORM_STAMP)
 	@mkdir -p $(@D)
-	@{ sha256sum $(RTL_FILES) constraints/func.sdc constraints/flow.sdc tools/synthesis.tcl; \
+	@{ sha256sum $(RTL_FILES) $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/flow.sdc tools/synthesis.tcl; \
 	   cat $(PLATFORM_STAMP); gatesyn --version; } | sha256sum > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
@@ -32,9 +32,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) $(PLATFORM_DIR)/config.mk
 	@mkdir -p $(@D)
 	rm -rf $(SYNTH_DIR)/stages
 	awk '/^source \[file join \[file dirname \[info script\]\] [^]]+\]$$/ { \
-	       file = "constraints/" $$NF; sub(/\]$$/, "", file); \
+	       file = "$(CONSTRAINTS_DIR)/" $$NF; sub(/\]$$/, "", file); \
 	       while ((getline line < file) > 0) print line; close(file); next } \
-	     { print }' constraints/flow.sdc > $(SYNTH_SDC)
+	     { print }' $(CONSTRAINTS_DIR)/flow.sdc > $(SYNTH_SDC)
 	set -o pipefail; gatesyn tools/synthesis.tcl $(SYNTH_DIR) $(PLATFORM_DIR) $(SYNTH_SDC) $(RTL_FILES) \
 	  2>&1 | tee $(SYNTH_DIR)/synth.log
 
@@ -76,7 +76,7 @@ FLOW_INPUTS = test -n "$(LAYPNR)" && mkdir -p $(FLOW_RESULTS) && \
 ECO_HOLD_OPTIONS := -hold_missed_only
 
 FLOW_MAKE = $(FLOW_INPUTS) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   PLATFORM=$(FLOW_PLATFORM) \
   PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
   WORK_HOME=$(abspath $(FLOW_WORK)) \

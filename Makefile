@@ -8,16 +8,24 @@ BUILD       := build
 SIGNOFF_CFG := signoff/injection_arbiter.toml
 ECO1_CFG    := signoff/injection_arbiter_eco1.toml
 
+# Constraints, flow settings and grid of the releases. The 1 GHz grade runs
+# the same rules with its own.
+CONSTRAINTS_DIR ?= constraints
+FLOW_CONFIG     ?= flow/config.mk
+FLOW_GRID       ?= flow/pdn.tcl
+
 .PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check \
         signoff-eco1 signoff-own-eco1 signoff-front-eco1
 all: eco eco1
 
 include platform/platform.mk
 include eco/eco1.mk
+include eco/grade.mk
 include tools/tools.mk
 include tools/eco1.mk
 include flow/flow.mk
 include flow/eco1.mk
+include flow/grade.mk
 include flow/handoff.mk
 include tools/scan.mk
 include tools/bench.mk

@@ -36,19 +36,19 @@ LAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
-FLOORPLAN_FILES := flow/config.mk flow/outline.tcl flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl \
-                   flow/memories.tcl flow/pdn.tcl flow/feed_points.tcl \
+FLOORPLAN_FILES := $(FLOW_CONFIG) flow/outline.tcl flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl \
+                   flow/memories.tcl $(FLOW_GRID) flow/feed_points.tcl \
                    $(SYNTH_NETLIST) $(SYNTH_SDC) \
                    $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
-PLACE_GP_FILES  := flow/config.mk flow/global_place_outputs.tcl flow/scan_stitch.tcl
-PLACE_FILES     := flow/config.mk flow/detail_place_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
-CTS_FILES       := flow/config.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl \
+PLACE_GP_FILES  := $(FLOW_CONFIG) flow/global_place_outputs.tcl flow/scan_stitch.tcl
+PLACE_FILES     := $(FLOW_CONFIG) flow/detail_place_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
+CTS_FILES       := $(FLOW_CONFIG) flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl \
                    flow/timing_report.tcl
-GRT_FILES       := flow/config.mk flow/global_route_layers.tcl flow/global_route_outputs.tcl flow/timing_report.tcl
-ROUTE_FILES     := flow/config.mk
-FINAL_FILES     := flow/config.mk flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
-ECO_FILES       := flow/config.mk tools/tools.mk flow/eco.tcl flow/handoff_constraints.tcl flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc \
+GRT_FILES       := $(FLOW_CONFIG) flow/global_route_layers.tcl flow/global_route_outputs.tcl flow/timing_report.tcl
+ROUTE_FILES     := $(FLOW_CONFIG)
+FINAL_FILES     := $(FLOW_CONFIG) flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
+ECO_FILES       := $(FLOW_CONFIG) tools/tools.mk flow/eco.tcl flow/handoff_constraints.tcl flow/global_route_layers.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc \
                    flow/final_report_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
 
 .PHONY: floorplan place-gp place cts global-route route final eco check-floorplan check-floorplan-gp \
@@ -169,7 +169,7 @@ ECO_WORK := $(FLOW_WORK)/eco_constraints
 eco_hold_constraints = mkdir -p $(ECO_WORK) && \
   HANDOFF_DATABASE=$(FLOW_RESULTS)/6_final.odb HANDOFF_THREADS=$(ECO_CORES) HANDOFF_WORK=$(ECO_WORK) \
   HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
-  HANDOFF_CONSTRAINTS=constraints/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(3) HANDOFF_HOLD_CORNER=ff \
+  HANDOFF_CONSTRAINTS=$(CONSTRAINTS_DIR)/$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(3) HANDOFF_HOLD_CORNER=ff \
   HANDOFF_SIDE=$(4) HANDOFF_PART=$(ECO_WORK)/$(1)_$(2).sdc HANDOFF_REPORT=$(ECO_WORK)/$(1)_$(2)_$(3).rpt \
   $(PNR_RUN) flow/handoff_constraints.tcl > $(ECO_WORK)/$(1)_$(2).log 2>&1
 
@@ -185,7 +185,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.inputs
 	  $(call eco_hold_constraints,$(mode),hold,ff,min) && \
 	  cat $(ECO_WORK)/$(mode)_setup.sdc $(ECO_WORK)/$(mode)_hold.sdc > $(ECO_WORK)/$(mode).sdc &&) true
 	$(ECO_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_CONSTRAINTS=$(abspath constraints) \
+	  ECO_SOURCE=$(abspath $(FLOW_RESULTS)) ECO_CONSTRAINTS=$(abspath $(CONSTRAINTS_DIR)) \
 	  ECO_HOLD_CONSTRAINTS=$(abspath $(ECO_WORK)) ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 	$(ECO_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(ECO_DEF) \
@@ -204,7 +204,7 @@ floorplan_check = CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_LEFS="$(LAYOUT_LEFS)" \
 # Each case must make the check fail, and on the item that it breaks.
 define floorplan_fault
 	@mkdir -p $(FLOW_WORK)/fault
-	@if CHECK_CONFIG=flow/config.mk CHECK_CASE=tests/cases/floorplan_grant_pin_west.tcl \
+	@if CHECK_CONFIG=$(FLOW_CONFIG) CHECK_CASE=tests/cases/floorplan_grant_pin_west.tcl \
 	    $(call floorplan_check,$(1),$(2)) > $(FLOW_WORK)/fault/pin_$(2).log 2>&1; then \
 	   cat $(FLOW_WORK)/fault/pin_$(2).log; echo "$@: a grant pin on the west edge passed"; exit 1; \
 	 fi
@@ -220,10 +220,10 @@ define floorplan_fault
 endef
 
 check-floorplan: $(FLOW_STAMPS)/place.done
-	CHECK_CONFIG=flow/config.mk $(call floorplan_check,$(PLACED_DEF),detail)
+	CHECK_CONFIG=$(FLOW_CONFIG) $(call floorplan_check,$(PLACED_DEF),detail)
 
 check-floorplan-gp: $(FLOW_STAMPS)/place_gp.done
-	CHECK_CONFIG=flow/config.mk $(call floorplan_check,$(GP_DEF),global)
+	CHECK_CONFIG=$(FLOW_CONFIG) $(call floorplan_check,$(GP_DEF),global)
 
 check-floorplan-fault: $(FLOW_STAMPS)/place.done
 	$(call floorplan_fault,$(PLACED_DEF),detail)

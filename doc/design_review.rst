@@ -33,6 +33,9 @@ The frozen check was tried on the 1.0 layout with a clock gate, a clock
 buffer and two registers added, and the clock arrivals are those of the
 routed 1.0 block at FF.
 
+Rows G1 to G4 come from the review of the 1 GHz grade in the architecture
+plan, section 9. They stay open until the grade's runs cover them.
+
 Findings
 ========
 
@@ -455,6 +458,59 @@ this table was last updated at.
        ``NONMIN_GRANTS`` climbs, and every pair is read ``NONMIN_GRANTS``
        first and checked to hold it at or below ``GRANTS``.
      - passes
+   * - G1
+     - The locked limits of the 1 GHz grade hold only the bounding box of
+       the die (20,197 um2). A grade laid out on the full rectangle with
+       cells in the notch, with the grant pins moved or with the M7 feed
+       points shifted passes them, and the top cannot place it.
+     - high
+     - The grade's sign-off configuration has a frozen table against the
+       routed database of release 1.1 that keeps the ports, pins, pin order
+       and outline. The comparison of the abstracts and Liberty pins with
+       the views of release 1.1 covers the feed points and supply pins.
+     - The grade's sign-off (frozen check) and its hand-off check in the
+       release run.
+     - open until the grade's runs cover them
+   * - G2
+     - Power scales by 1000/850 = 1.176, to about 71.9 mW with 2.4 mW per
+       memory. On the released grid ``VSS`` becomes 2.56% x 1.18 = 3.03%,
+       over the limit before any LVT swap or repair buffer. M6 is at 23.5%
+       of its 25% and overflows at channel 2.
+     - medium
+     - The grid is reworked before timing closure, mainly on M7, with
+       pitches that divide 30 um, to a target of about 2.8% per rail. IR is
+       run again after the first threshold-voltage swap.
+     - IR at SS in the grade's trial and routed runs, and the sign-off's IR
+       check.
+     - open until the grade's runs cover them
+   * - G3
+     - A register after the memory read makes an uncontended request take
+       10 cycles. The goal of 10 still passes, but the locked reference
+       model's idle wait bound (9 cycles plus one per acknowledgement for
+       the bank) fails, and destination state forwarding would need a third
+       source.
+     - medium
+     - The grade is cycle-identical to release 1.1 at its ports. RTL
+       changes only restructure logic, which the equivalence check proves
+       against the patched RTL of release 1.1, and every retimed register
+       is named with its reason. A change that adds a cycle is outside the
+       grade. If one is needed, the grade states its best period instead.
+     - The locked bench on the grade's RTL and netlists, and the sign-off's
+       equivalence check.
+     - open until the grade's runs cover them
+   * - G4
+     - About 1,080 endpoints have less than 176 ps of slack at 850 MHz and
+       fail at 1 GHz (the pair picker into the request slots has +58.4 ps,
+       so -117.6 ps). The layout tool reads the worst path 41.5 ps lower
+       than sign-off, so about 1,300 endpoints need repair in its view.
+     - low
+     - Closure is planned from the whole slack profile grouped by unit, with
+       an estimate of the LVT and SLVT cells and their power before the IR
+       target is set. The layout tool's miscorrelation with sign-off is
+       traced first.
+     - The grade's trial run record (slack by unit before and after) and
+       the correlation record.
+     - open until the grade's runs cover them
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

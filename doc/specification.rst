@@ -842,3 +842,268 @@ Each new cell drives one new net. The hold buffers are one for each of the
 pins are about 60 boundary nets, 17 read data and error inputs, 33 scan
 inputs split by an inserted register, and the scan enable and clock leaves
 that gain a load.
+
+1 GHz grade
+===========
+
+The 1 GHz grade is release 1.1 closed at a core clock of 1 GHz. It keeps the
+function cycle for cycle, the L-shaped die, the 747 signal pins and the
+supply feed points, and it is built by a flow of its own from the same RTL.
+The released files stay as they are.
+
+Definition
+----------
+
+The grade's function is the release 1.1 RTL with the ECO 1 patch, and with
+any grade patch applied after it. A grade patch may only restructure logic
+within a cycle. A change that adds a cycle anywhere is outside the grade.
+The grade's files are listed below.
+
+=================================  ============================================
+Item                               Grade
+=================================  ============================================
+Constraints                        ``constraints/1ghz/`` (func, shift and flow)
+Flow settings                      ``flow/config_1ghz.mk``
+Power grid                         ``flow/pdn_1ghz.tcl``
+Build folder                       ``build/grade``
+Sign-off configuration             ``injection_arbiter_1ghz``
+=================================  ============================================
+
+The clocks and modes are those of section `Clocks and modes`_ at the new
+periods below. Timing is closed at SS with 5% on-chip variation, and hold
+also at FF. Every ``set_max_delay`` on the reset pins is at most 1.0 ns in
+both modes.
+
+=========  ==========  ==========  ===========================
+Mode       ``clk``     ``aclk``    Uncertainty (setup, hold)
+=========  ==========  ==========  ===========================
+``func``   1.000 ns    2.000 ns    35 ps, 8 ps
+``shift``  10 ns       10 ns       35 ps, 8 ps
+=========  ==========  ==========  ===========================
+
+Each functional port budget is the 850 MHz budget scaled by 1000/1176 and
+rounded up to the picosecond. The shift budgets stay at 4.0 ns.
+
+=====================================  ==========  ======  ===========  ===========
+Ports                                  Direction   Clock   850 MHz      1 GHz
+=====================================  ==========  ======  ===========  ===========
+``req_*``                              both        clk     530 ps       451 ps
+``grant0_*``, ``grant1_*``             out         clk     470 ps       400 ps
+``credit_*``, ``ack_*``                in          clk     590 ps       502 ps
+``feedback_*``                         in          clk     650 ps       553 ps
+``s_axi_*``                            both        aclk    1,180 ps     1,004 ps
+``scan_en``, ``scan_in`` (``func``)    in          clk     530 ps       451 ps
+``scan_out`` (``func``)                out         clk     470 ps       400 ps
+=====================================  ==========  ======  ===========  ===========
+
+Timing budget
+-------------
+
+At 1 GHz the register-to-register budget of section `Budgets`_ becomes the
+following.
+
+======================================  ============  ============
+Step                                    Grant loop    Memory read
+======================================  ============  ============
+Period                                  1,000         1,000
+Less setup uncertainty and setup (70)   930           930
+Less the derated memory access (240)                  690
+Divided by the 5% derate                886           657
+Less clock to output (90)               796
+======================================  ============  ============
+
+Every register-to-register path loses 176 ps. A path between the two clocks
+also loses 176 ps, since it keeps one ``clk`` period. A port path loses 176 ps
+less the cut in its budget, which comes to 79 to 106 ps.
+
+The release 1.1 routed block was timed at SS with sign-off's parasitics and
+constraints, in sign-off and in the layout tool. Sign-off finds 1,125 setup
+endpoints under 176 ps. The layout tool, with sign-off's parasitics, finds
+1,153, all of them failing with the 1 GHz constraints, and its worst path at
+1 GHz is -136.1 ps. They are grouped by unit below, with sign-off's worst
+slack, that slack less 176 ps, and the gates on the worst path at 1 GHz.
+
+=============================================  =========  =========  =========  =====
+Class (start to end)                           Endpoints  850 MHz    1 GHz      Gates
+=============================================  =========  =========  =========  =====
+Grant loop (heads, credit flags, order)        696        +47.4      -128.6     26
+Memory read into the scorer lanes              95         +44.0      -132.0     15
+Grant counters (ECO 1)                         29         +55.5      -120.5     20
+Pair picker into the request slots             211        +58.4      -117.6     27
+Request slots into the pair picker             31         +94.3      -81.7      19
+Grant word into outstanding counts             21         +89.5      -86.5      23
+Destination state forwarding and next state    31         +124.4     -51.6      16
+Configuration read data                        9          +121.2     -54.8      15
+Load table write queue                         2          +169.2     -6.8       13
+Total                                          1,125
+=============================================  =========  =========  =========  =====
+
+The grant loop holds 439 endpoints from the source heads into the VC credit
+manager, 132 into the grant arbiter's order registers and pick word, 70 back
+into the heads and 55 from the credit flags. The pair picker class ends at
+``candidate_stored`` in every source. The memory read keeps 240 ps of
+derated access, which no cell choice changes, so its 15 gates have 657 ps
+where they had 825 ps.
+
+No port path is among them. The registered ports keep their hold buffers,
+and the port and AXI paths were timed with the 1 GHz budgets as follows.
+
+================================================  =========  =========
+Path                                              850 MHz    1 GHz
+================================================  =========  =========
+``feedback_*`` to port registers                  +284.7     +205.7
+``req_ready`` out                                 +305.4     +208.4
+Grant words out                                   +346.6     +240.6
+``credit_*``, ``ack_*`` to port registers         +347.4     +259.4
+``s_axi_*`` in                                    +926.1     +750.1
+``aclk`` slave to ``clk`` configuration           +258.6     +82.6
+Memory inputs                                     +265.5     +89.5
+Reset pins (``set_max_delay``)                    +1,072.4   +896.4
+================================================  =========  =========
+
+Each class is closed in this order: threshold voltage and sizing on its
+paths, then placement, then same-cycle restructuring of the RTL. The grant
+loop and the pair picker stay beside the intake, and their flag and pick
+trees are restructured only if the swaps leave them short. The memory read
+class gets LVT and SLVT first, because its gates carry all of its loss. The
+grant counters' carry chain of AND2 cells can be rebuilt as a faster
+incrementer in the ECO's style without changing a cycle.
+
+The layout tool reads the worst path 41.6 ps lower than sign-off on the
+released block (2.4 ps against 44.0 ps) and counts 1,233 endpoints under
+176 ps. With sign-off's parasitics it reads 40.0 ps, so about 37.5 ps of the
+gap is the flow's extraction and 4.1 ps the timing engine. The grade's flow
+must correlate its extraction with sign-off before it repairs.
+
+Threshold voltage plan
+----------------------
+
+The kit's SS cells give the figures below for common cells at a 20 ps input
+slew and 2.88 fF of load. An LVT cell is about 22% faster than its RVT
+version and an SLVT cell 36% faster. Leakage grows about 7 and 45 times, and
+internal energy about 8% and 30 to 70%.
+
+=============  =====================  =====================
+Cell           Delay R / L / SL (ps)  Leakage R / L / SL (nW)
+=============  =====================  =====================
+``INVx1``      26.8 / 21.6 / 18.3     0.7 / 4.8 / 30.7
+``NAND2x1``    29.5 / 23.1 / 19.0     1.0 / 7.2 / 46.3
+``AND2x2``     47.9 / 37.1 / 30.6     2.3 / 15.1 / 96.2
+``AO22x1``     51.0 / 38.8 / 31.6     1.5 / 10.3 / 65.6
+``FAx1``       52.8 / 40.4 / 32.8     2.9 / 19.6 / 124.9
+``SDFHx1``     97.6 / 72.6 / 58.0     3.7 / 25.3 / 161.6
+=============  =====================  =====================
+
+At 1 GHz, 11,283 cells (26%) lie on a failing path. A worst path at 1 GHz
+carries about 852 ps of cell delay, and 768 of the 1,153 endpoints need more
+than their RVT delay swapped to LVT can give, so part of their path must be
+SLVT. A trial repair by threshold voltage alone in the layout tool changed
+907 cells, raised the worst path from -136.1 ps to -39.5 ps and left 822
+endpoints failing before it stopped. On average 83% of a failing path's RVT delay
+must be swapped, and the paths that need SLVT need it on about 40% of their
+cells. The plan therefore counts about 9,400 swaps in the failing cone
+(83% of 11,283), 3,000 of them to SLVT (40% of the two thirds that need
+it) and 6,400 to LVT, which gives the mix below.
+
+==========  ===========  ============  ==================
+Flavor      Release 1.1  Grade (est.)  Leakage each (SS)
+==========  ===========  ============  ==================
+RVT         39,379       30,000 (68%)  1.9 nW
+LVT         3,874        10,300 (23%)  14.7 nW
+SLVT        773          3,800 (9%)    70 nW
+==========  ===========  ============  ==================
+
+The SLVT share stays far below its limit of 28%. The swaps add about
+0.29 mW of leakage and 0.19 mW of internal power at 1 GHz. With repair
+buffers and sizing the plan counts 1 mW in all.
+
+Power and IR drop
+-----------------
+
+Sign-off's 60.85 mW at 850 MHz is 37.7 mW from the memories' Liberty view,
+16 mW of added memory power and 7.1 mW of cells, of which 0.19 mW is cell
+leakage and 1.03 mW memory leakage. The dynamic parts scale by 1000/850 and
+the added memory power becomes 2.4 mW each.
+
+===========================================  =========  =========
+Item                                         850 MHz    1 GHz
+===========================================  =========  =========
+Memories, Liberty view                       37.7 mW    44.2 mW
+Memories, added (8 x 2.0 and 8 x 2.4)        16.0 mW    19.2 mW
+Cells                                        7.1 mW     8.4 mW
+Threshold-voltage swaps and repair                      1.0 mW
+Total                                        60.85 mW   72.7 mW
+===========================================  =========  =========
+
+The drop scales with the current. On the released grid ``VSS`` becomes
+2.56% x 1.195 = 3.06% and ``VDD`` 2.25% x 1.195 = 2.69%, so ``VSS`` fails
+its 3% before timing closure starts.
+
+Power grid
+----------
+
+The released grid loses its drop mostly on M6, which M6's share of 23.5%
+against 25% and its overflow at channel 2 leave no room to widen. From the
+currents of sign-off's solution, M6 takes 60% of the resistive loss of
+``VSS`` and 46% of ``VDD``, M7 23% and 36%, and M5 14% and 17%. M7 is
+already at its widest legal strap (0.544 um). The grade therefore adds M7
+straps and widens the M5 straps over the memories, where the drop peaks.
+
+The M7 pitch of each net becomes 30/7 = 4.286 um, the next odd divisor of
+30 um, so that 14 straps stand in each 30 um and the two nets still
+interleave half a pitch apart. The straps through the feed points stay
+0.544 um wide and the others are 0.416 um (9 tracks each). The first
+``VDD`` strap is at x = 3.286 um and the first ``VSS`` strap at x = 5.429 um,
+so x = 29 um and x = 14 um fall on straps, and M6 keeps its 6 um pitch with
+``VDD`` at y = 17 um and ``VSS`` at y = 2 um. Every feed point thus stays on
+a crossing of its own net's M6 and M7 straps. The M5 straps of the memory
+grid go from 0.312 um to 0.504 um at the same pitch, while the core's M5
+straps stay as they are.
+
+========================  ================  ================
+Layer                     Release 1.1       Grade
+========================  ================  ================
+M5 over the memories      0.312 um          0.504 um
+M6 pitch, width           6 um, 0.544 um    unchanged
+M6 tracks                 110 (23.5%)       110 (23.5%)
+M7 pitch                  6 um              4.286 um
+M7 width                  0.544 um          0.544 um at feed points, 0.416 um
+M7 tracks per 30 um       110 (23.5%)       130 (27.7%)
+M7 metal per 30 um        5.44 um           6.08 um
+========================  ================  ================
+
+The M7 mesh gains 12% of metal and the memories' M5 straps 62%. Applied to
+each layer's share of the loss, the drop at 72.7 mW becomes about 2.82% on
+``VSS`` (17.8 mV) and 2.41% on ``VDD`` (15.2 mV). The grade's own target is
+2.8% per rail, which leaves 0.2% of the 3% limit for the last repairs. The
+estimate takes each layer's share of the loss as its share of the drop and
+must be confirmed by IR at SS in the grade's trial run. IR is run again
+after the first threshold-voltage swap.
+
+Port register clock window
+--------------------------
+
+Sign-off lets a port register be clocked 5% of the period from the mean,
+which is 50 ps at 1 GHz against 58.8 ps at 850 MHz. Release 1.1 measured
+38.5 ps at SS, 26.7 ps at TT and 19.8 ps at FF on ``clk``, and 6.3 ps on
+``aclk`` (100 ps allowed). The window holds with 11.5 ps to spare. The flow
+must keep the port-register taps of section `Hold at the ports`_, and lower
+their climb limit from 40 ps to 32 ps from the mean at SS, so that 18 ps
+stays for the routed clock as before.
+
+Risks
+-----
+
+The main risks are as follows.
+
+* The flag and pick trees of the grant loop may not close with cells
+  alone. Restructuring is then the only way that keeps the cycle count.
+* The memory read rests on the kit's typical view, and its 240 ps can
+  differ from silicon in either direction.
+* If the flow's extraction is not correlated first, it repairs 108
+  endpoints that sign-off passes, besides the 1,125 that sign-off fails.
+* The IR estimate is by layer share, not solved. A shortfall on ``VSS``
+  costs denser M5 straps over the memory row, which the channels must
+  then route around.
+* M6 stays at 23.5% with overflow at channel 2, so any extra buffering near
+  the memory row can raise global-route overflow there.

@@ -112,3 +112,37 @@ report-clock-crossings: $(FLOW_STAMPS)/eco.done
 	    { tail -20 $(TARGETS_DIR)/clock_crossings_$$corner.log; exit 1; }; \
 	  echo "$$corner:"; sed -n '/^from /,$$p' $(TARGETS_DIR)/clock_crossings_$$corner.log; \
 	done
+
+# -----------------------------------------------------------------------------
+# Timing correlation with sign-off
+# -----------------------------------------------------------------------------
+
+# Seven paths of a routed layout in the layout tool on its own SPEF, in the
+# layout tool on sign-off's extraction with each gate input timed alone, and
+# in sign-off's timer. The layout is release 1.1's unless CORRELATION_SOURCE
+# names another, with its constraints in CORRELATION_SDC.
+CORRELATION_DIR    ?= build/correlation
+CORRELATION_SOURCE ?= $(ECO1_RESULTS)/6_final
+CORRELATION_SDC    ?= constraints/func.sdc
+CORRELATION_RUN     = TIMING_LIBS="$(HANDOFF_LIBS_ss)" TIMING_SDC=$(CORRELATION_SDC) \
+                      TIMING_TABLE=$(CORRELATION_DIR)/table.txt TIMING_THREADS=$(TOOL_THREADS)
+
+.PHONY: timing-correlation
+
+timing-correlation:
+	rm -rf $(CORRELATION_DIR)
+	mkdir -p $(CORRELATION_DIR)
+	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$(CORRELATION_SOURCE).def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  EXTRACT_SPEF=$(CORRELATION_DIR)/signoff.spef \
+	  $(OPENROAD) -no_splash -no_init -threads $(TOOL_THREADS) -exit scripts/signoff_extraction.tcl \
+	  > $(CORRELATION_DIR)/extraction.log 2>&1
+	$(CORRELATION_RUN) TIMING_TAG=flow TIMING_DATABASE=$(CORRELATION_SOURCE).odb TIMING_SPEF=$(CORRELATION_SOURCE).spef \
+	  TIMING_REPORT=$(CORRELATION_DIR)/flow.rpt $(PNR_RUN) scripts/timing_correlation.tcl > $(CORRELATION_DIR)/flow.log 2>&1
+	$(CORRELATION_RUN) TIMING_TAG=flow_signoff_spef TIMING_DATABASE=$(CORRELATION_SOURCE).odb \
+	  TIMING_SPEF=$(CORRELATION_DIR)/signoff.spef TIMING_SETTINGS=tools/timing_settings.tcl \
+	  TIMING_REPORT=$(CORRELATION_DIR)/corrected.rpt $(PNR_RUN) scripts/timing_correlation.tcl \
+	  > $(CORRELATION_DIR)/corrected.log 2>&1
+	$(CORRELATION_RUN) TIMING_TAG=signoff TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_DEF=$(CORRELATION_SOURCE).def \
+	  TIMING_SPEF=$(CORRELATION_DIR)/signoff.spef TIMING_REPORT=$(CORRELATION_DIR)/signoff.rpt \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/timing_correlation.tcl > $(CORRELATION_DIR)/signoff.log 2>&1
+	cat $(CORRELATION_DIR)/table.txt

@@ -1091,6 +1091,42 @@ must keep the port-register taps of section `Hold at the ports`_, and lower
 their climb limit from 40 ps to 32 ps from the mean at SS, so that 18 ps
 stays for the routed clock as before.
 
+Timing correlation with sign-off
+--------------------------------
+
+Sign-off times the routed block with OpenROAD's extraction of the kit's
+rules, via resistances of 17.2, 11.8 and 8.2 ohm a cut (V1 to V3, V4 and V5,
+V6), and reads each input of a gate alone from its Liberty table. The layout
+tool's own extraction reads 15% more wire capacitance on the same layout
+(18% on the median net), and the tool times the inputs of a gate that share
+one net as switching together. The table below gives, for release 1.1 at SS
+in ps, the layout tool's own slack, the part that each cause takes from it
+and sign-off's slack. Liberty files, derates, CRPR and clock propagation
+agree between the tools.
+
+=================================  ===========  ==========  ======  =========
+Path                               Layout tool  Extraction  Inputs  Sign-off
+=================================  ===========  ==========  ======  =========
+Counter 1 bit 5 (flow's worst)     +2.4         +37.5       +21.7   +61.8
+Counter 0 bit 12                   +7.7         +38.3       +9.5    +55.5
+Memory read (sign-off's worst)     +36.0        +8.0        0       +44.0
+Credit path of the release logic   +26.7        +20.2       +0.4    +47.4
+=================================  ===========  ==========  ======  =========
+
+Every difference makes the layout tool read register paths lower than
+sign-off, so the grade's flow keeps its own extraction and gate timing, and
+the 8 to 38 ps that it reads below sign-off on register paths act as setup
+margin in its repairs. Hold moves the other way: the heavier extraction
+slows data paths at FF, which the ECO stage's hold guard of 4 ps covers.
+``make timing-correlation`` times the same paths in both tools on any
+routed layout, and its table is kept in each run record.
+
+Output port paths are an exception that the flow keeps. At the reference
+register of the port budgets the layout tool captures with the early clock
+arrival and credits CRPR, while sign-off takes the late arrival. The layout
+tool therefore reads output paths 30.9 ps below sign-off, in the same way as
+the hand-off SDC, and output budgets are judged by it.
+
 Risks
 -----
 

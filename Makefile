@@ -13,10 +13,11 @@ ECO1_CFG    := signoff/injection_arbiter_eco1.toml
 CONSTRAINTS_DIR ?= constraints
 FLOW_CONFIG     ?= flow/config.mk
 FLOW_GRID       ?= flow/pdn.tcl
+FLOW_PLACE_GP_EXTRA ?=
 
 .PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check \
-        signoff-eco1 signoff-own-eco1 signoff-front-eco1
-all: eco eco1
+        signoff-eco1 signoff-own-eco1 signoff-front-eco1 signoff-grade signoff-own-grade signoff-front-grade
+all: eco eco1 grade
 
 include platform/platform.mk
 include eco/eco1.mk
@@ -54,22 +55,25 @@ bench-fault:
 signoff-front:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/front
 
-# Both releases: release 1.0, which must still pass unchanged, and ECO 1
-# (release 1.1), each with every check of the command and the project's own
-# checks on its layout. The two sign-off runs share the machine, four
-# threads each. The command's verdict is OPEN while every miss stands in
-# signoff/pending.
-signoff: eco eco1-sources eco1
+# Both releases and the 1 GHz grade: release 1.0, which must still pass
+# unchanged, ECO 1 (release 1.1) and the grade, each with every check of the
+# command and the project's own checks on its layout. The three sign-off runs
+# share the machine, four threads each. The command's verdict is OPEN while
+# every miss stands in tb/pending or signoff/pending.
+signoff: eco eco1-sources eco1 grade
 	@failed=""; \
 	signoff run $(SIGNOFF_CFG) -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff_full.log 2>&1 & release=$$!; \
 	signoff run $(ECO1_CFG) -j 4 --out $(BUILD)/signoff/eco1_full > $(BUILD)/signoff_eco1_full.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_CFG) -j 4 --out $(BUILD)/signoff/grade_full > $(BUILD)/signoff_grade_full.log 2>&1 & grade=$$!; \
 	wait $$release || failed="$$failed $(SIGNOFF_CFG)"; \
 	wait $$eco || failed="$$failed $(ECO1_CFG)"; \
-	tail -n 3 $(BUILD)/signoff_full.log $(BUILD)/signoff_eco1_full.log; \
+	wait $$grade || failed="$$failed $(GRADE_CFG)"; \
+	tail -n 3 $(BUILD)/signoff_full.log $(BUILD)/signoff_eco1_full.log $(BUILD)/signoff_grade_full.log; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
 	$(MAKE) --no-print-directory signoff-own-eco1 || failed="$$failed signoff-own-eco1"; \
+	$(MAKE) --no-print-directory signoff-own-grade || failed="$$failed signoff-own-grade"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both releases and every own check passed"
+	echo "signoff: both releases, the grade and every own check passed"
 
 # Release 1.0 alone, as before ECO 1
 signoff-release: eco
@@ -126,6 +130,37 @@ signoff-own-eco1: eco1
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own-eco1: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own-eco1: every own check passed"
+
+# The same checks on the grade's layout, run with the grade's settings:
+# scan shift through every chain, floorplan settings, the remaining targets,
+# GDS layers, clock trees and the feed points, which must be release 1.1's.
+# Then the four-state check of the grade's RTL, the check that its sources
+# are release 1.1's, and its hand-off views against 1.1's.
+OWN_CHECKS_GRADE := "scan-shift SCAN_NETLIST=$(GRADE_ECO)/6_final.v" \
+                    "check-floorplan" \
+                    "check-targets TARGETS_DEF=$(GRADE_ECO)/6_final.def" \
+                    "check-gds-layers LAYERS_GDS=$(GRADE_ECO)/6_final.gds" \
+                    "report-clock-trees ROUTED_DEF=$(GRADE_ECO)/6_final.def ROUTED_SPEF=$(GRADE_ECO)/6_final.spef" \
+                    "power-sources-check"
+
+signoff-own-grade: grade
+	@failed=""; \
+	for check in $(OWN_CHECKS_GRADE); do \
+	  $(GRADE_MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-grade || failed="$$failed xcheck-grade"; \
+	$(MAKE) --no-print-directory grade-sources-check || failed="$$failed grade-sources-check"; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.2 || failed="$$failed handoff-check"; \
+	if [ -n "$$failed" ]; then echo "signoff-own-grade: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own-grade: every own check passed"
+
+# The grade alone
+signoff-grade: grade
+	signoff run $(GRADE_CFG) -j 4 --out $(BUILD)/signoff/grade_full
+	$(MAKE) signoff-own-grade
+
+signoff-front-grade: grade-sources
+	signoff run $(GRADE_CFG) --only lock,design,bench --out $(BUILD)/signoff/grade_front
 
 # Feed points for the sign-off configuration, as the floorplan writes them
 POWER_SOURCES_HEADER := 7

@@ -46,3 +46,36 @@ xcheck-grade: $(GRADE_STAMP)
 	$(call xcheck_run,$(GRADE_RTL_FILES),$(GRADE_DIR)/xcheck) || { cat $(GRADE_DIR)/xcheck/sim.log; exit 1; }
 	cat $(GRADE_DIR)/xcheck/sim.log
 	@grep -q "^xcheck: PASS" $(GRADE_DIR)/xcheck/sim.log || { echo "xcheck: no PASS line in $(GRADE_DIR)/xcheck/sim.log"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Sources against release 1.1
+# -----------------------------------------------------------------------------
+
+# Without a patch of its own, the grade's RTL must be release 1.1's, file for
+# file. A grade patch needs an equivalence run against release 1.1's RTL,
+# which this check does not make, so it then fails.
+GRADE_RELEASE_RTL ?= $(ECO1_SRC)/rtl
+
+define grade_sources_compare
+	@if [ -n "$(filter-out $(ECO1_PATCH),$(GRADE_PATCHES))" ]; then \
+	  echo "grade-sources-check: FAIL  a grade patch is applied, and no equivalence run against release 1.1 is written"; exit 1; \
+	fi
+	@diff -r $(1) $(GRADE_SRC)/rtl > $(GRADE_DIR)/sources_check.diff || \
+	  { head -20 $(GRADE_DIR)/sources_check.diff; echo "grade-sources-check: FAIL  the grade's RTL is not release 1.1's"; exit 1; }
+	@echo "grade-sources-check: PASS  $$(ls $(GRADE_SRC)/rtl | wc -l) RTL files equal release 1.1's"
+endef
+
+.PHONY: grade-sources-check grade-sources-check-fault
+
+grade-sources-check: eco1-sources grade-sources
+	$(call grade_sources_compare,$(GRADE_RELEASE_RTL))
+
+# Release 1.1's RTL with one changed reset value must fail the check.
+grade-sources-check-fault: eco1-sources grade-sources
+	rm -rf $(GRADE_DIR)/sources_fault
+	cp -r $(GRADE_RELEASE_RTL) $(GRADE_DIR)/sources_fault
+	sed -i '0,/<= 1'"'"'b0;/s//<= 1'"'"'b1;/' $(GRADE_DIR)/sources_fault/grant_arbiter.sv
+	@if $(MAKE) --no-print-directory grade-sources-check GRADE_RELEASE_RTL=$(GRADE_DIR)/sources_fault; then \
+	  echo "$@: a changed RTL file passed"; exit 1; \
+	fi
+	@echo "$@: the changed RTL failed as it must"

@@ -46,7 +46,11 @@ export POST_PDN_TCL        = $(PROJECT_DIR)/flow/feed_points.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place_outputs.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/global_place_outputs_1ghz.tcl
+
+# Release 1.1's pins are those of release 1.0's layout, whose pin order file
+# gives the scan pins' places.
+export GRADE_PIN_ORDER       ?= $(PROJECT_DIR)/build/flow/results/asap7_m7/injection_arbiter/base/pin_order.csv
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/detail_place_outputs.tcl
 
 # -----------------------------------------------------------------------------

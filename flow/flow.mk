@@ -4,6 +4,7 @@
 
 OPENROAD       ?= openroad
 EARLY_CONFIG   ?= signoff/injection_arbiter.toml
+EARLY_OUT      ?= build/signoff/early_place
 
 FLOW_WORK      ?= build/flow
 FLOW_RESULTS   ?= $(FLOW_WORK)/results/asap7_m7/injection_arbiter/base
@@ -41,7 +42,7 @@ FLOORPLAN_FILES := $(FLOW_CONFIG) flow/outline.tcl flow/footprint.tcl flow/pins.
                    $(SYNTH_NETLIST) $(SYNTH_SDC) \
                    $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
-PLACE_GP_FILES  := $(FLOW_CONFIG) flow/global_place_outputs.tcl flow/scan_stitch.tcl
+PLACE_GP_FILES  := $(FLOW_CONFIG) flow/global_place_outputs.tcl flow/scan_stitch.tcl $(FLOW_PLACE_GP_EXTRA)
 PLACE_FILES     := $(FLOW_CONFIG) flow/detail_place_outputs.tcl flow/timing_report.tcl flow/save_image.tcl
 CTS_FILES       := $(FLOW_CONFIG) flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl flow/scan_reorder.tcl \
                    flow/timing_report.tcl
@@ -236,7 +237,7 @@ check-floorplan-fault-gp: $(FLOW_STAMPS)/place_gp.done
 # -----------------------------------------------------------------------------
 
 early: $(FLOW_STAMPS)/place_gp.done
-	signoff run $(EARLY_CONFIG) -j 4 --early $(GP_DEF) --out build/signoff/early_place
+	signoff run $(EARLY_CONFIG) -j 4 --early $(GP_DEF) --out $(EARLY_OUT)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -51,6 +51,18 @@ step equivalence make equivalence
 # Early sign-off of the constraints and taps on the placed design
 step early make early
 
+# The 1 GHz grade: sources against release 1.1, design description and bench
+# against the same lock, flow through global placement with the floorplan
+# check, equivalence of its placed netlist with its RTL, and early sign-off
+step grade-sources make grade-sources-check
+step grade-sources-fault make grade-sources-check-fault
+step grade-front make signoff-front-grade
+step grade-synthesis make grade-synth
+step grade-global-place make grade-place-gp
+step grade-floorplan make grade-check-floorplan-gp
+step grade-equivalence make grade-equivalence
+step grade-early make grade-early
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

@@ -21,19 +21,21 @@ is fixed at the RTL freeze.
 
 This edition describes release 1.1. The figures of sections 2 to 6 are those
 of release 1.0 in run 11, and section 9 gives release 1.1's where they
-differ.
+differ. Section 10 describes release 1.2, the block's 1 GHz grade.
 
 Hand-off views
 ==============
 
-The block is delivered as the views below, which ``make handoff`` builds into
-``build/handoff`` from the routed database of ECO 1, and which
-``make handoff-check`` holds to the RTL's ports, the outline, the feed points
-of the sign-off configuration and the project's constraints. Release 1.0's
-views are built from the ECO stage's database into ``build/handoff_1.0`` with
-``make handoff HANDOFF_RELEASE=1.0``, and checked with
-``make handoff-check HANDOFF_RELEASE=1.0``. Every file name except the stack
-script's begins with ``injection_arbiter``. The timing views and reports rest
+The block is delivered as the views below, which
+``make handoff HANDOFF_RELEASE=1.1`` builds into ``build/handoff`` from the
+routed database of ECO 1, and which
+``make handoff-check HANDOFF_RELEASE=1.1`` holds to the RTL's ports, the
+outline, the feed points of the sign-off configuration and the project's
+constraints. Release 1.0's views are built from the ECO stage's database
+into ``build/handoff_1.0`` with ``make handoff HANDOFF_RELEASE=1.0``, and
+checked with ``make handoff-check HANDOFF_RELEASE=1.0``. Without
+``HANDOFF_RELEASE``, both targets build and check release 1.2 (section 10).
+Every file name except the stack script's begins with ``injection_arbiter``. The timing views and reports rest
 on the memories' typical-only timing model, and their figures are estimates.
 
 .. list-table::
@@ -346,9 +348,9 @@ to 1.2 ps, so the top must read release 1.1's SDC with release 1.1's views.
 
 The hand-off reports of the two releases read as below, release 1.0's from
 ``make handoff handoff-check HANDOFF_RELEASE=1.0`` and release 1.1's from
-``make handoff handoff-check``, both with the hand-off scripts of commit
-f42cad5, on the routed databases whose SHA-256 begins with 67022a87273e
-(1.0) and fdf8a3d8f3e7 (1.1). Slacks are in ps and drops in mV.
+``make handoff handoff-check``, then the default release, both with the
+hand-off scripts of commit f42cad5, on the routed databases whose SHA-256
+begins with 67022a87273e (1.0) and fdf8a3d8f3e7 (1.1). Slacks are in ps and drops in mV.
 
 ===========================  ===========  ===========
 Figure                       Release 1.0  Release 1.1
@@ -369,3 +371,119 @@ a bit of a new counter, inside the block. The paths from input ports read
 +276.177 ps and those to output ports +287.917 ps for setup at SS, against
 +284.108 and +286.755 in release 1.0. The worst drops lie at the same places
 as in section 6, at 2.17% of the supply on ``VDD`` and 1.95% on ``VSS``.
+
+Changes in release 1.2
+======================
+
+Release 1.2 is the 1 GHz grade of release 1.1. It has release 1.1's function
+(the released RTL with ECO 1's patch) and is closed at a core clock of 1 GHz
+by a synthesis and layout flow of its own, with its own constraints in
+``constraints/1ghz`` and its own sign-off configuration,
+``signoff/injection_arbiter_1ghz.toml``. The top places it where it places
+release 1.1, with the same outline, signal pins and feed points.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 1 GHz and ``aclk`` at 500 MHz, still derived from ``clk``
+with each rising edge on a rising edge of ``clk`` (section 4). Each
+functional port budget is release 1.1's scaled by 1000/1176 and rounded up
+to the ps. The budgets count from the mean clock arrival at the block's
+registers, as in section 5. The clocks and budgets of the two releases are
+listed below.
+
+=====================================  ==========  ======  ===========  ===========
+Ports or clock                         Direction   Clock   Release 1.1  Release 1.2
+=====================================  ==========  ======  ===========  ===========
+``clk`` period (ps)                    in          clk     1,176        1,000
+``aclk`` period (ps)                   in          aclk    2,352        2,000
+``req_valid``, ``req_data``            in          clk     530          451
+``req_ready``                          out         clk     530          451
+``grant0_*``, ``grant1_*``             out         clk     470          400
+``credit_*``, ``ack_*``                in          clk     590          502
+``feedback_*``                         in          clk     650          553
+``s_axi_*``                            both        aclk    1,180        1,004
+``scan_en``, ``scan_in``               in          clk     530          451
+``scan_out``                           out         clk     470          400
+=====================================  ==========  ======  ===========  ===========
+
+The clock uncertainties (35 ps for setup, 8 ps for hold), the minimum delay
+of 0 ps, the input drivers and the 5 fF output loads are release 1.1's, and
+so is ``shift`` mode, at 100 MHz with budgets of 4,000 ps. ``rst_n`` and
+``aresetn`` are bounded by one core period, 1,000 ps. The hand-off SDC of both
+modes define ``clk`` at 1,000 ps and ``aclk`` at 2,000 ps with these
+uncertainties. The window in which the top must deliver ``aclk`` against
+``clk`` (section 4) was derived from release 1.1's crossing paths, and must
+be derived again from the grade's.
+
+Outline, pins and feed points
+-----------------------------
+
+The grade keeps release 1.1's die polygon, its 747 signal pins with their
+names, layers, shapes and order, and the 16 ``VDD`` and 20 ``VSS`` feed
+points of ``signoff/power_sources.toml``. Its grid is denser on M7 and over
+the memories, as listed below.
+
+====================================  ====================  ====================
+Grid (``flow/pdn_1ghz.tcl``)          Release 1.1           Release 1.2
+====================================  ====================  ====================
+M7 straps of each net per 30 um       5                     7
+M7 strap through a feed point (um)    0.544                 0.544
+Other M7 straps (um)                  0.544                 0.416
+M5 straps over the memories (um)      0.312                 0.504
+====================================  ====================  ====================
+
+The ``VDD`` and ``VSS`` pins of the abstract are the M7 straps, so their
+shapes differ from release 1.1's. Every feed point still lies on a strap of
+its own net, and the top must connect the same feed points. Vias that the
+top drops elsewhere along the straps must follow release 1.2's strap
+positions, which its LEF gives. The M5 straps lie inside the L, which the
+abstract obstructs on M1 to M7 as before, so they change nothing for the
+top's routing.
+
+``make handoff-check`` compares release 1.2's abstract and Liberty views
+with release 1.1's on the items below. Any difference fails the check, except
+where the table says otherwise.
+
+==================  ==================================================================================
+Item                Compared with release 1.1
+==================  ==================================================================================
+Outline             die size, the L and the notch, exactly
+Pins                the 747 signal pins by name, direction, use and shapes, exactly
+Supply pins         every feed point on an M7 shape of its own net's pin and on no shape of the other
+                    net, in both releases
+Obstructions        equal on every layer but M5, M6 and M7, where they may differ if they still cover
+                    release 1.1's, with the differences reported by layer
+Liberty pins        747 pins by name and direction at SS, TT and FF, exactly
+==================  ==================================================================================
+
+Timing views
+------------
+
+The Liberty views, SDC, SPEF and timing reports are written from the
+grade's database with the grade's constraints, so their arcs and slacks are
+the grade's own. The top must read release 1.2's SDC with release 1.2's
+views. The hand-off IR reports count each memory at 2.4 mW, the grade's
+figure, against 2 mW in release 1.1, and the drop limit stays at 3% per rail.
+The figures below depend on the grade's final database and are read from the
+files listed.
+
+==================================  ===================================================================
+Figure                              Source
+==================================  ===================================================================
+Worst slack, WNS, TNS, endpoints    ``injection_arbiter_func_setup_ss.rpt`` and the three other reports,
+                                    section Summary
+Clock-to-output at SS, TT and FF    the ``clock-to-output`` line of ``make handoff-check``
+Power and worst drop per rail       ``injection_arbiter_ir_VDD.rpt`` and ``injection_arbiter_ir_VSS.rpt``
+M7 shapes of ``VDD`` and ``VSS``    the ``LEF supply pins`` lines of ``make handoff-check``
+Routed database                     SHA-256 in ``build/handoff_1.2_work/source.txt``
+==================================  ===================================================================
+
+Views
+-----
+
+``make handoff`` builds release 1.2's views into ``build/handoff_1.2`` from
+the grade's routed database after its post-route ECO stage, with the same
+file names as in section 2. ``make handoff-check`` checks them and compares
+them with release 1.1's views in ``build/handoff``, which it builds from
+release 1.1's database where they are missing or out of date.

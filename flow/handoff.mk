@@ -6,22 +6,36 @@
 # Releases
 # -----------------------------------------------------------------------------
 
-# Each release is written from its own routed database into its own folder.
-# The newest is the default, and HANDOFF_RELEASE=1.0 builds and checks the
-# views of release 1.0 as they were handed off.
-HANDOFF_RELEASES     := 1.0 1.1
-HANDOFF_RELEASE      := 1.1
+# Each release is written from its own routed database, with its own
+# constraints, into its own folder. The newest is the default, and
+# HANDOFF_RELEASE=1.0 or 1.1 builds and checks the views of that release as
+# they were handed off.
+HANDOFF_RELEASES        := 1.0 1.1 1.2
+HANDOFF_RELEASE         := 1.2
 
-HANDOFF_SOURCE_1.0   := $(ECO_RESULTS)/6_final
-HANDOFF_RTL_1.0      := rtl/$(DESIGN_TOP).sv
-HANDOFF_CONFIG_1.0   := $(SIGNOFF_CFG)
-HANDOFF_DIR_1.0      := build/handoff_1.0
+HANDOFF_SOURCE_1.0      := $(ECO_RESULTS)/6_final
+HANDOFF_RTL_1.0         := rtl/$(DESIGN_TOP).sv
+HANDOFF_CONFIG_1.0      := $(SIGNOFF_CFG)
+HANDOFF_CONSTRAINTS_1.0 := constraints
+HANDOFF_PIN_ORDER_1.0   := $(FLOW_RESULTS)/pin_order.csv
+HANDOFF_DIR_1.0         := build/handoff_1.0
 
-HANDOFF_SOURCE_1.1   := $(ECO1_RESULTS)/6_final
-HANDOFF_RTL_1.1      := $(ECO1_SRC)/rtl/$(DESIGN_TOP).sv
-HANDOFF_CONFIG_1.1   := signoff/injection_arbiter_eco1.toml
-HANDOFF_DIR_1.1      := build/handoff
-HANDOFF_PREVIOUS_1.1 := 1.0
+HANDOFF_SOURCE_1.1      := $(ECO1_RESULTS)/6_final
+HANDOFF_RTL_1.1         := $(ECO1_SRC)/rtl/$(DESIGN_TOP).sv
+HANDOFF_CONFIG_1.1      := signoff/injection_arbiter_eco1.toml
+HANDOFF_CONSTRAINTS_1.1 := constraints
+HANDOFF_PIN_ORDER_1.1   := $(FLOW_RESULTS)/pin_order.csv
+HANDOFF_DIR_1.1         := build/handoff
+HANDOFF_PREVIOUS_1.1    := 1.0
+
+# The 1 GHz grade
+HANDOFF_SOURCE_1.2      := $(GRADE_ECO)/6_final
+HANDOFF_RTL_1.2         := $(GRADE_SRC)/rtl/$(DESIGN_TOP).sv
+HANDOFF_CONFIG_1.2      := signoff/injection_arbiter_1ghz.toml
+HANDOFF_CONSTRAINTS_1.2 := constraints/1ghz
+HANDOFF_PIN_ORDER_1.2   := $(GRADE_RESULTS)/pin_order.csv
+HANDOFF_DIR_1.2         := build/handoff_1.2
+HANDOFF_PREVIOUS_1.2    := 1.1
 
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not one of $(HANDOFF_RELEASES))
@@ -34,6 +48,8 @@ HANDOFF_GDS          := $(HANDOFF_SOURCE).gds
 HANDOFF_DEF          := $(HANDOFF_SOURCE).def
 HANDOFF_RTL          := $(HANDOFF_RTL_$(HANDOFF_RELEASE))
 HANDOFF_CONFIG       := $(HANDOFF_CONFIG_$(HANDOFF_RELEASE))
+HANDOFF_CONSTRAINTS  := $(HANDOFF_CONSTRAINTS_$(HANDOFF_RELEASE))
+HANDOFF_PIN_ORDER    := $(HANDOFF_PIN_ORDER_$(HANDOFF_RELEASE))
 
 HANDOFF_DIR          := $(HANDOFF_DIR_$(HANDOFF_RELEASE))
 HANDOFF_WORK         := $(HANDOFF_DIR)_work
@@ -138,7 +154,7 @@ HANDOFF_LIBS_ff := $(call handoff_libs,FF)
 # The timing model counts the clock port's driving cell into every arc, so
 # the views are written from the functional SDC without set_driving_cell
 # (continued lines included).
-$(HANDOFF_SDC): constraints/func.sdc
+$(HANDOFF_SDC): $(HANDOFF_CONSTRAINTS)/func.sdc
 	@mkdir -p $(@D)
 	awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "$@: set_driving_cell is left"; exit 1; }
@@ -160,17 +176,17 @@ $(HANDOFF_STEM)_%.lib $(HANDOFF_STEM)_%.spef: $(HANDOFF_DATABASE) $(HANDOFF_SOUR
 # writes its report and its side of the mode's port delays.
 handoff_constraints = $(call handoff_session,flow/handoff_constraints.tcl,$(HANDOFF_WORK)/constraints_$(1)_$(2).log, \
   $(HANDOFF_WORK)/$(1)_$(2).sdc $(HANDOFF_STEM)_$(1)_$(2)_$(3).rpt, \
-  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_SPEF=$(HANDOFF_STEM)_$(3).spef HANDOFF_CONSTRAINTS=constraints/$(1).sdc \
+  HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_SPEF=$(HANDOFF_STEM)_$(3).spef HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS)/$(1).sdc \
   HANDOFF_MODE=$(1) HANDOFF_CORNER=$(3) HANDOFF_HOLD_CORNER=$(HANDOFF_HOLD_CORNER) HANDOFF_SIDE=$(4) \
   HANDOFF_PART=$(HANDOFF_WORK)/$(1)_$(2).sdc HANDOFF_REPORT=$(HANDOFF_STEM)_$(1)_$(2)_$(3).rpt)
 
 $(HANDOFF_WORK)/%_setup.sdc $(HANDOFF_STEM)_%_setup_$(HANDOFF_SETUP_CORNER).rpt: \
-    $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_SETUP_CORNER).spef constraints/%.sdc \
+    $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_SETUP_CORNER).spef $(HANDOFF_CONSTRAINTS)/%.sdc \
     flow/handoff_constraints.tcl
 	$(call handoff_constraints,$*,setup,$(HANDOFF_SETUP_CORNER),max)
 
 $(HANDOFF_WORK)/%_hold.sdc $(HANDOFF_STEM)_%_hold_$(HANDOFF_HOLD_CORNER).rpt: \
-    $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_HOLD_CORNER).spef constraints/%.sdc \
+    $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_HOLD_CORNER).spef $(HANDOFF_CONSTRAINTS)/%.sdc \
     flow/handoff_constraints.tcl
 	$(call handoff_constraints,$*,hold,$(HANDOFF_HOLD_CORNER),min)
 
@@ -183,7 +199,7 @@ $(HANDOFF_STEM)_%.sdc: $(HANDOFF_WORK)/%_setup.sdc $(HANDOFF_WORK)/%_hold.sdc
 # Pin order and stack script
 # -----------------------------------------------------------------------------
 
-$(HANDOFF_STEM)_pin_order.csv: $(FLOW_RESULTS)/pin_order.csv
+$(HANDOFF_STEM)_pin_order.csv: $(HANDOFF_PIN_ORDER)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -207,10 +223,10 @@ $(HANDOFF_POWER_SETTINGS): $(HANDOFF_CONFIG) $(wildcard signoff/*.toml) scripts/
 HANDOFF_IR_FILES := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_WORK)/ir_$(rail).txt $(HANDOFF_WORK)/ir_$(rail).csv)
 
 $(HANDOFF_IR_FILES) &: $(HANDOFF_DATABASE) $(HANDOFF_SOURCE_STAMP) $(HANDOFF_STEM)_$(HANDOFF_POWER_CORNER).spef \
-    $(HANDOFF_POWER_SETTINGS) constraints/$(HANDOFF_POWER_MODE).sdc flow/handoff_power.tcl
+    $(HANDOFF_POWER_SETTINGS) $(HANDOFF_CONSTRAINTS)/$(HANDOFF_POWER_MODE).sdc flow/handoff_power.tcl
 	$(call handoff_session,flow/handoff_power.tcl,$(HANDOFF_WORK)/power.log,$(HANDOFF_IR_FILES), \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_$(HANDOFF_POWER_CORNER))" HANDOFF_SPEF=$(HANDOFF_STEM)_$(HANDOFF_POWER_CORNER).spef \
-	  HANDOFF_CONSTRAINTS=constraints/$(HANDOFF_POWER_MODE).sdc HANDOFF_POWER_SETTINGS=$(HANDOFF_POWER_SETTINGS) \
+	  HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS)/$(HANDOFF_POWER_MODE).sdc HANDOFF_POWER_SETTINGS=$(HANDOFF_POWER_SETTINGS) \
 	  HANDOFF_RAILS="$(HANDOFF_RAILS)")
 
 $(HANDOFF_STEM)_ir_%.rpt $(HANDOFF_STEM)_ir_%.png: $(HANDOFF_WORK)/ir_%.txt $(HANDOFF_WORK)/ir_%.csv $(HANDOFF_DEF) \
@@ -228,7 +244,7 @@ $(HANDOFF_STEM)_ir_%.rpt $(HANDOFF_STEM)_ir_%.png: $(HANDOFF_WORK)/ir_%.txt $(HA
 # the check runs no stage of the flow either. The constraints are read in
 # sessions of the layout tool's timer on the hand-off netlist.
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl $(HANDOFF_RTL) \
-                  --def $(HANDOFF_DEF) --database $(HANDOFF_DATABASE) --constraints constraints \
+                  --def $(HANDOFF_DEF) --database $(HANDOFF_DATABASE) --constraints $(HANDOFF_CONSTRAINTS) \
                   --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --rails $(HANDOFF_RAILS) \
                   --signoff-config $(HANDOFF_CONFIG) --stack-script platform/derive_stack.py \
                   --setup-corner $(HANDOFF_SETUP_CORNER) --hold-corner $(HANDOFF_HOLD_CORNER) \
@@ -236,9 +252,16 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl $(H
                   --hold-libraries $(HANDOFF_LIBS_$(HANDOFF_HOLD_CORNER)) \
                   --timing-tool "$(PNR_RUN)" --sdc-script scripts/check_handoff_sdc.tcl \
                   --threads $(TOOL_THREADS) --work $(HANDOFF_WORK)/check
-HANDOFF_COMPARE = $(PYTHON) scripts/compare_release.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \
+HANDOFF_COMPARE = $(strip $(PYTHON) scripts/compare_release.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \
                     --release $(HANDOFF_RELEASE) --previous $(HANDOFF_PREVIOUS) \
-                    --previous-views $(HANDOFF_DIR_$(HANDOFF_PREVIOUS))
+                    --previous-views $(HANDOFF_DIR_$(HANDOFF_PREVIOUS)) $(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)))
+
+# The grade's grid has other M7 straps and M5 straps over the memories, so
+# its supply pins are held to release 1.1's feed points instead of its
+# shapes, and its obstructions on M5 to M7 may differ where they still cover
+# release 1.1's.
+HANDOFF_COMPARE_OPTIONS_1.2 := --feed-points signoff/power_sources.toml --free-layers M5 M6 M7
+
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
 COMMA         := ,
 
@@ -278,6 +301,12 @@ endef
 #   stack_edited     a stack script that differs from the project's
 #   report_cut       a setup report without its summary
 #   ir_picture_cut   a drop map cut short
+# against the previous release's feed points, where the supply pins are
+# judged by them:
+#   feed_strap_moved    a LEF whose VSS strap at 14 um is 1 um east
+#   feed_point_shorted  a LEF with a VDD shape over the VSS feed point at 14, 2 um
+#   ack_pin_moved       a LEF with ack_valid one M5 track east
+#   m3_obstruction_cut  a LEF without the M3 obstruction over the L's upper arm
 # and, against the previous release:
 #   lef_pin_moved        a LEF with req_valid[0] one M4 track higher
 #   lef_obstruction_cut  a LEF without the M7 obstruction over the L's upper arm
@@ -293,7 +322,7 @@ handoff-check-fault: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-pre
 	$(call handoff_fault,supply_pin_gone,rm $(HANDOFF_FAULT)/supply_pin_gone/$(DESIGN_TOP).lef && \
 	  awk -f tests/cases/handoff_lef_strap_removed.awk $(HANDOFF_STEM).lef \
 	  > $(HANDOFF_FAULT)/supply_pin_gone/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 4 of 16 VDD feed points on no M7 shape of its pin)
-	$(call handoff_fault,sdc_project,ln -sfn $(abspath constraints/func.sdc) \
+	$(call handoff_fault,sdc_project,ln -sfn $(abspath $(HANDOFF_CONSTRAINTS)/func.sdc) \
 	  $(HANDOFF_FAULT)/sdc_project/$(DESIGN_TOP)_func.sdc,FAIL  SDC func standard: .*source)
 	$(call handoff_fault,stack_edited,rm $(HANDOFF_FAULT)/stack_edited/derive_stack.py && \
 	  sed 's/--top-layer/--top-metal/' platform/derive_stack.py \
@@ -303,6 +332,20 @@ handoff-check-fault: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-pre
 	  > $(HANDOFF_FAULT)/report_cut/$(DESIGN_TOP)_func_setup_$(HANDOFF_SETUP_CORNER).rpt,FAIL  timing func setup $(HANDOFF_SETUP_CORNER): no summary)
 	$(call handoff_fault,ir_picture_cut,rm $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png && \
 	  head -c 2000 $(HANDOFF_STEM)_ir_VDD.png > $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png,FAIL  IR VDD picture: can't be read)
+ifneq ($(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)),)
+	$(call handoff_fault,feed_strap_moved,rm $(HANDOFF_FAULT)/feed_strap_moved/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_feed_strap_moved.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/feed_strap_moved/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 4 of 20 VSS feed points on no M7 shape of VSS in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
+	$(call handoff_fault,feed_point_shorted,rm $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_feed_point_shorted.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 1 of 20 VSS feed points on a shape of another supply pin in $(HANDOFF_RELEASE) (14.000 2.000 on VDD),$(HANDOFF_COMPARE))
+	$(call handoff_fault,ack_pin_moved,rm $(HANDOFF_FAULT)/ack_pin_moved/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_ack_pin_moved.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/ack_pin_moved/$(DESIGN_TOP).lef,FAIL  LEF pins: [0-9]* of [0-9]* differ from $(HANDOFF_PREVIOUS) .ack_valid.*ack_valid: M5 121.920 61.590 121.944 61.830 in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
+	$(call handoff_fault,m3_obstruction_cut,rm $(HANDOFF_FAULT)/m3_obstruction_cut/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_m3_obstruction_removed.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/m3_obstruction_cut/$(DESIGN_TOP).lef,FAIL  LEF obstructions: 1 of $(HANDOFF_PREVIOUS)'s [0-9]* missing (M3 0.000 61.830 107.892 112.320),$(HANDOFF_COMPARE))
+endif
 ifneq ($(HANDOFF_PREVIOUS),)
 	$(call handoff_fault,lef_pin_moved,rm $(HANDOFF_FAULT)/lef_pin_moved/$(DESIGN_TOP).lef && \
 	  awk -f tests/cases/handoff_lef_pin_moved.awk $(HANDOFF_STEM).lef \
@@ -313,7 +356,7 @@ ifneq ($(HANDOFF_PREVIOUS),)
 	$(call handoff_fault,liberty_pin_dropped,rm $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib && \
 	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
 	  > $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib,FAIL  Liberty ss pins: 1 of $(HANDOFF_PREVIOUS)'s missing (grant0_valid),$(HANDOFF_COMPARE))
-	@echo "$@: all eleven cases failed as they must"
+	@echo "$@: all $(if $(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)),fifteen,eleven) cases failed as they must"
 else
 	@echo "$@: all eight cases failed as they must"
 endif

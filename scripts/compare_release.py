@@ -7,8 +7,11 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
-from check_handoff import liberty_cell, liberty_pins, listing, read_liberty
+from check_handoff import liberty_cell, liberty_pins, listing, read_configuration, read_liberty
+
+SUPPLY_USES = ("POWER", "GROUND")
 
 
 # -----------------------------------------------------------------------------
@@ -171,9 +174,16 @@ def compare_outline(macro, previous):
                     f"L of {len(current)} rectangles ({rectangles}), notch {notch or 'none'}")
 
 
-def compare_pins(macro, previous, release, label):
+def supply_names(macro):
+    return {name for name, pin in macro["pins"].items() if pin["attributes"].get("USE", ("SIGNAL",))[0] in SUPPLY_USES}
+
+
+def compare_pins(macro, previous, release, label, signals_only=False):
     units = macro["units"]
     names, before = set(macro["pins"]), set(previous["pins"])
+    if signals_only:
+        names -= supply_names(macro)
+        before -= supply_names(previous)
     changed = sorted(name for name in names & before if macro["pins"][name] != previous["pins"][name])
     faults = []
     if before - names:
@@ -197,11 +207,74 @@ def compare_pins(macro, previous, release, label):
         first = f"{changed[0]}: {example}"
         faults.append(f"{len(changed)} of {len(names & before)} differ from {label} "
                       f"({first if len(changed) == 1 else listing(changed, 3) + '; ' + first})")
-    shapes = [shape for pin in macro["pins"].values() for port in pin["ports"] for shape in port]
-    supplies = sum(1 for pin in macro["pins"].values() if pin["attributes"].get("USE", ("SIGNAL",))[0] in ("POWER", "GROUND"))
+    shapes = [shape for name in names for port in macro["pins"][name]["ports"] for shape in port]
+    supplies = len(supply_names(macro) & names)
     layers = ", ".join(sorted({shape[0] for shape in shapes}))
     return faults, (f"{len(names | before)} pins compared ({len(names) - supplies} signal, {supplies} supply): "
                     f"names, directions, uses and {len(shapes)} shapes on {layers or 'no layer'}")
+
+
+def inside(point, shape):
+    """True if the point lies on the rectangle or rectilinear polygon, edges included."""
+    x, y = point
+    numbers = shape[3]
+    if shape[1] == "RECT":
+        return numbers[0] <= x <= numbers[2] and numbers[1] <= y <= numbers[3]
+    corners = list(zip(numbers[0::2], numbers[1::2]))
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(corners, corners[1:] + corners[:1]):
+        if min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2):
+            return True
+        if x1 == x2 and x < x1 and min(y1, y2) <= y < max(y1, y2):
+            crossings += 1
+    return crossings % 2 == 1
+
+
+def compare_supplies(macro, previous, feed_points, release, label):
+    """Every feed point on a shape of its own supply pin, on its layer, and on none of another supply pin."""
+    units = macro["units"]
+    faults = []
+    figures = []
+    for views, name in ((macro, release), (previous, label)):
+        pins = {rail: views["pins"].get(rail) for rail in feed_points}
+        absent = sorted(rail for rail, pin in pins.items()
+                        if pin is None or pin["attributes"].get("USE", ("SIGNAL",))[0] not in SUPPLY_USES)
+        if absent:
+            faults.append(f"no supply pin {', '.join(absent)} in {name}")
+            continue
+        for rail, points in feed_points.items():
+            own = [shape for port in pins[rail]["ports"] for shape in port if shape[1] in ("RECT", "POLYGON")]
+            others = [(other, shape) for other in supply_names(views) - {rail}
+                      for port in views["pins"][other]["ports"] for shape in port if shape[1] in ("RECT", "POLYGON")]
+            off, shorted = [], []
+            for layer, x, y in points:
+                point = (round(x * units), round(y * units))
+                text = f"{x:.3f} {y:.3f}"
+                if not any(shape[0] == layer and inside(point, shape) for shape in own):
+                    off.append(text)
+                touched = sorted({other for other, shape in others if shape[0] == layer and inside(point, shape)})
+                if touched:
+                    shorted.append(f"{text} on {'/'.join(touched)}")
+            layers = "/".join(sorted({layer for layer, _, _ in points}))
+            if off:
+                faults.append(f"{len(off)} of {len(points)} {rail} feed points on no {layers} shape of {rail} "
+                              f"in {name} ({listing(off)})")
+            if shorted:
+                faults.append(f"{len(shorted)} of {len(points)} {rail} feed points on a shape of another supply "
+                              f"pin in {name} ({listing(shorted, 3)})")
+            if views is macro:
+                widths = sorted({min(shape[3][2] - shape[3][0], shape[3][3] - shape[3][1]) / units for shape in own
+                                 if shape[1] == "RECT" and shape[0] in layers.split("/")})
+                figures.append(f"{rail} {len(own)} shapes in {release}, "
+                               f"{sum(len(port) for port in previous['pins'].get(rail, {}).get('ports', ()))} "
+                               f"in {label} ({layers} widths {', '.join(f'{width:.3f}' for width in widths)} um)")
+        if views is macro:
+            for rail in feed_points:
+                if previous["pins"].get(rail) and pins[rail]["attributes"] != previous["pins"][rail]["attributes"]:
+                    faults.append(f"{rail} has other attributes than in {label}")
+    counts = " and ".join(f"{len(points)} {rail}" for rail, points in feed_points.items())
+    return faults, (f"{counts} feed points each on a shape of its own pin and on none of the other, "
+                    f"in {release} and in {label}; " + ", ".join(figures))
 
 
 def compare_obstructions(macro, previous, label):
@@ -224,6 +297,55 @@ def compare_obstructions(macro, previous, label):
     return faults, f"{len(current)} shapes on {len({shape[0] for shape in current})} layers compared"
 
 
+def covered(shapes, region):
+    """True if the union of the rectangles covers every rectangle of the region."""
+    for left, low, right, high in region:
+        heights = sorted({low, high} | {y for shape in shapes for y in (shape[1], shape[3]) if low < y < high})
+        for bottom, top in zip(heights, heights[1:]):
+            position = left
+            for start, end in sorted((shape[0], shape[2]) for shape in shapes if shape[1] <= bottom and shape[3] >= top):
+                if start > position:
+                    break
+                position = max(position, end)
+            if position < right:
+                return False
+    return True
+
+
+def compare_obstructions_by_layer(macro, previous, label, free_layers):
+    """Obstructions equal on every layer outside free_layers, and on those still covering the previous ones."""
+    units = macro["units"]
+    current, before = sorted(macro["obstructions"]), sorted(previous["obstructions"])
+    missing, extra = list(before), []
+    for shape in current:
+        if shape in missing:
+            missing.remove(shape)
+        else:
+            extra.append(shape)
+    layers = sorted({shape[0] for shape in missing + extra})
+    rectangles = {layer: [shape[3] for shape in current if shape[0] == layer and shape[1] == "RECT"] for layer in layers}
+    open_layers = [layer for layer in layers if layer in free_layers and
+                   not covered(rectangles[layer], [shape[3] for shape in before if shape[0] == layer and shape[1] == "RECT"])]
+    counted = [shape for shape in missing if shape[0] not in free_layers or shape[0] in open_layers]
+    added = [shape for shape in extra if shape[0] not in free_layers]
+    faults = []
+    if counted:
+        faults.append(f"{len(counted)} of {label}'s {len(before)} missing "
+                      f"({listing([shape_text(shape, units) for shape in counted], 2)})")
+    if open_layers:
+        faults.append(f"{label}'s obstruction not covered on {', '.join(open_layers)}")
+    if added:
+        faults.append(f"{len(added)} not in {label} ({listing([shape_text(shape, units) for shape in added], 2)})")
+    if not current:
+        faults.append("no obstruction")
+    differences = "; ".join(f"{layer} {sum(1 for shape in missing if shape[0] == layer)} of {label}'s missing, "
+                            f"{sum(1 for shape in extra if shape[0] == layer)} added" for layer in layers)
+    figures = (f"{len(current)} shapes on {len({shape[0] for shape in current})} layers compared, "
+               f"differences by layer: {differences or 'none'}")
+    return faults, figures + (f" (may differ on {', '.join(free_layers)} if {label}'s are still covered)"
+                              if not faults and differences else "")
+
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -236,6 +358,10 @@ def main():
     parser.add_argument("--previous", required=True, help="name of the previous release")
     parser.add_argument("--top", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--feed-points", help="configuration with the feed points; the supply pins are then "
+                        "judged by them instead of shape for shape")
+    parser.add_argument("--free-layers", nargs="+", default=[],
+                        help="layers whose obstructions may differ where they still cover the previous ones")
     arguments = parser.parse_args()
 
     results = []
@@ -250,20 +376,35 @@ def main():
     print(f"Release {arguments.release} against {label}: {lef} and {previous_lef}")
 
     # Abstract
+    items = ["LEF outline", "LEF pins", "LEF obstructions"]
+    if arguments.feed_points:
+        items.insert(2, "LEF supply pins")
     try:
         macro = read_abstract(lef, arguments.top)
         previous = read_abstract(previous_lef, arguments.top)
         if macro["units"] != previous["units"]:
             raise ValueError(f"{macro['units']} database units a micron, {label} {previous['units']}")
-    except (OSError, ValueError, IndexError) as error:
-        for name in ("LEF outline", "LEF pins", "LEF obstructions"):
+        if arguments.feed_points:
+            feed_points = read_configuration(arguments.feed_points).get("power", {}).get("sources", {})
+            if not feed_points:
+                raise ValueError(f"no feed points in {arguments.feed_points}")
+    except (OSError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
+        for name in items:
             result(False, name, f"can't be compared ({error})")
     else:
-        for name, compare in (("LEF outline", lambda: compare_outline(macro, previous)),
-                              ("LEF pins", lambda: compare_pins(macro, previous, arguments.release, label)),
-                              ("LEF obstructions", lambda: compare_obstructions(macro, previous, label))):
-            faults, figures = compare()
-            result(not faults, name, "; ".join(faults) if faults else f"{figures}, as in {label}")
+        compares = {
+            "LEF outline": lambda: compare_outline(macro, previous),
+            "LEF pins": lambda: compare_pins(macro, previous, arguments.release, label, bool(arguments.feed_points)),
+            "LEF supply pins": lambda: compare_supplies(macro, previous, feed_points, arguments.release, label),
+            "LEF obstructions": lambda: compare_obstructions(macro, previous, label) if not arguments.free_layers
+            else compare_obstructions_by_layer(macro, previous, label, arguments.free_layers),
+        }
+        for name in items:
+            faults, figures = compares[name]()
+            if name == "LEF supply pins" or (name == "LEF obstructions" and arguments.free_layers):
+                result(not faults, name, "; ".join(faults) or figures)
+            else:
+                result(not faults, name, "; ".join(faults) if faults else f"{figures}, as in {label}")
 
     # Liberty pins per corner
     for corner in arguments.corners:

@@ -34,7 +34,12 @@ buffer and two registers added, and the clock arrivals are those of the
 routed 1.0 block at FF.
 
 Rows G1 to G4 come from the review of the 1 GHz grade in the architecture
-plan, section 9. They stay open until the grade's runs cover them.
+plan, section 9. Rows G5 to G10 come from a review of the grade's plan (the
+specification, section 1 GHz grade) by a reviewer who had no part in it,
+who worked the port budgets, the feed points on the proposed straps, the
+track shares, the power and IR arithmetic, the budget table, the SLVT
+share, the port window and the frozen table through it. Row G11 was found
+by the grade's first sign-off run.
 
 Findings
 ========
@@ -511,6 +516,87 @@ this table was last updated at.
      - The grade's trial run record (slack by unit before and after) and
        the correlation record.
      - open until the grade's runs cover them
+   * - G5
+     - The grade's supply pins are its M7 straps, seven of each net per
+       30 um instead of five, so the comparison with release 1.1's abstract
+       shape for shape fails on a correct grade, while the frozen check
+       skips supply ports. A feed strap moved by 1 um would pass every check
+       that existed when the plan was written.
+     - high
+     - Supply pins are held by their feed points: the floorplan's feed
+       points must equal the committed ones (``power-sources-check`` in the
+       grade's own checks), and the hand-off comparison checks that each
+       lies on an M7 shape of its own net and on none of the other. Signal
+       pins, outline, obstructions outside M5 to M7 and Liberty pins are
+       compared exactly.
+     - ``make signoff-own-grade`` and ``make handoff-check`` of release 1.2,
+       and the fault cases with a VSS feed strap moved by 1 um and a feed
+       point shorted to the other net.
+     - passes
+   * - G6
+     - The plan's grid gives 3.06% x 0.9225 = 2.82% on ``VSS`` at 72.7 mW,
+       over the grade's own target of 2.8%, and its estimate scales the
+       whole M5 share although only the memory straps widen.
+     - medium
+     - The grid is judged by sign-off's IR check on the grade's layouts,
+       not by layer shares. The memory M5 straps widen to 0.696 um, which
+       read 2.82% on ``VSS`` and 2.29% on ``VDD``.
+     - Sign-off's IR check on the grade (run 15 and the release run).
+     - open: ``VSS`` 0.02% over the own target, under the 3% limit
+   * - G7
+     - Nothing proved the grade cycle-identical to release 1.1. A grade patch
+       adding a register on the AXI read data would pass the grade's
+       equivalence against its own RTL and the bench, which allows 200
+       steps for a read.
+     - medium
+     - The grade has no RTL patch. ``make grade-sources-check`` checks that
+       its RTL is release 1.1's file for file, and fails if a grade patch is
+       applied without an equivalence run against release 1.1's RTL.
+     - ``make grade-sources-check`` in CI and in ``make signoff``, and
+       ``make grade-sources-check-fault`` (one changed reset value).
+     - passes
+   * - G8
+     - The plan counts blocked tracks, wide-metal spacing included (M7
+       27.7%), while the targets check counts metal area (M7 20.0%). A grid
+       with all 14 straps at 0.544 um reads 32.9% by the plan's measure and
+       passes the targets check at 25.4%.
+     - medium
+     - The floorplan check counts blocked tracks as the plan does, and it
+       runs in the grade's own checks and in CI on the grade. The
+       specification states both measures.
+     - ``make grade-check-floorplan`` (M6 23.5%, M7 27.7%).
+     - passes
+   * - G9
+     - The plan lowers the port-tap climb limit to 32 ps, but the tree
+       script that holds 40 ps is shared with the releases, which must
+       rebuild byte for byte.
+     - low
+     - The climb limit stays at 40 ps. Sign-off's port-register window of
+       50 ps judges the grade's tree.
+     - Sign-off's clock check on the grade: 38.4 ps at SS in the first
+       trial (run 15).
+     - passes
+   * - G10
+     - Slips in the plan's text: the power rows summed to 72.8 mW, the
+       ``s_axi_*`` ports were left out of the ports' loss, and the split of
+       the correlation gap hid the joint timing of gate inputs.
+     - low
+     - The text is corrected, and the split follows the correlation run.
+     - Reading of the specification's 1 GHz grade section.
+     - passes
+   * - G11
+     - The locked bench's ``reset_edges`` and ``counter_resets`` tests drop
+       a reset pin 0.55 ns before an ``aclk`` edge, after waiting half a
+       period from a falling ``clk`` edge. At 1.000 ns that wait is
+       -0.05 ns and the simulator stops, so the run
+       ``+test=resets,reset_edges,late_ack,counter_resets`` fails at the
+       grade's period, with it the coverage, mutant and netlist runs.
+     - high
+     - The bench is locked and the design is not at fault, so the item
+       stands open in the grade's pending list. ``resets`` and ``late_ack``
+       pass at 1.000 ns, and both tests pass at 1.1 ns and 1.176 ns.
+     - Sign-off's bench, coverage, mutant and netlist checks on the grade.
+     - open
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

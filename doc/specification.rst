@@ -914,7 +914,9 @@ Less clock to output (90)               796
 
 Every register-to-register path loses 176 ps. A path between the two clocks
 also loses 176 ps, since it keeps one ``clk`` period. A port path loses 176 ps
-less the cut in its budget, which comes to 79 to 106 ps.
+less the cut in its budget, which comes to 79 to 106 ps on the ``clk``
+ports and the whole 176 ps on the ``s_axi_*`` ports, whose budgets scale
+with ``aclk``.
 
 The release 1.1 routed block was timed at SS with sign-off's parasitics and
 constraints, in sign-off and in the layout tool. Sign-off finds 1,125 setup
@@ -972,8 +974,8 @@ incrementer in the ECO's style without changing a cycle.
 The layout tool reads the worst path 41.6 ps lower than sign-off on the
 released block (2.4 ps against 44.0 ps) and counts 1,233 endpoints under
 176 ps. With sign-off's parasitics it reads 40.0 ps, so about 37.5 ps of the
-gap is the flow's extraction and 4.1 ps the timing engine. The grade's flow
-must correlate its extraction with sign-off before it repairs.
+gap is the flow's extraction. Section `Timing correlation with sign-off`_
+splits the rest by path and gives what the grade's flow does about it.
 
 Threshold voltage plan
 ----------------------
@@ -1030,7 +1032,7 @@ Item                                         850 MHz    1 GHz
 ===========================================  =========  =========
 Memories, Liberty view                       37.7 mW    44.2 mW
 Memories, added (8 x 2.0 and 8 x 2.4)        16.0 mW    19.2 mW
-Cells                                        7.1 mW     8.4 mW
+Cells                                        7.1 mW     8.3 mW
 Threshold-voltage swaps and repair                      1.0 mW
 Total                                        60.85 mW   72.7 mW
 ===========================================  =========  =========
@@ -1057,13 +1059,13 @@ interleave half a pitch apart. The straps through the feed points stay
 so x = 29 um and x = 14 um fall on straps, and M6 keeps its 6 um pitch with
 ``VDD`` at y = 17 um and ``VSS`` at y = 2 um. Every feed point thus stays on
 a crossing of its own net's M6 and M7 straps. The M5 straps of the memory
-grid go from 0.312 um to 0.504 um at the same pitch, while the core's M5
+grid go from 0.312 um to 0.696 um at the same pitch, while the core's M5
 straps stay as they are.
 
 ========================  ================  ================
 Layer                     Release 1.1       Grade
 ========================  ================  ================
-M5 over the memories      0.312 um          0.504 um
+M5 over the memories      0.312 um          0.696 um
 M6 pitch, width           6 um, 0.544 um    unchanged
 M6 tracks                 110 (23.5%)       110 (23.5%)
 M7 pitch                  6 um              4.286 um
@@ -1072,13 +1074,26 @@ M7 tracks per 30 um       110 (23.5%)       130 (27.7%)
 M7 metal per 30 um        5.44 um           6.08 um
 ========================  ================  ================
 
-The M7 mesh gains 12% of metal and the memories' M5 straps 62%. Applied to
-each layer's share of the loss, the drop at 72.7 mW becomes about 2.82% on
-``VSS`` (17.8 mV) and 2.41% on ``VDD`` (15.2 mV). The grade's own target is
-2.8% per rail, which leaves 0.2% of the 3% limit for the last repairs. The
-estimate takes each layer's share of the loss as its share of the drop and
-must be confirmed by IR at SS in the grade's trial run. IR is run again
-after the first threshold-voltage swap.
+The track counts above are blocked tracks, wide-metal spacing included, as
+the floorplan check counts them. The targets check counts supply metal area
+over track area instead, and reads M6 18.0% and M7 20.0% on the grade.
+
+The M7 mesh gains 12% of metal and the memories' M5 straps 123%. The
+grade's own target is 2.8% per rail, which leaves 0.2% of the 3% limit for
+the last repairs. Sign-off's IR check on the grade's trial layouts at
+1 GHz, after the flow's threshold-voltage swaps, read the drops below
+(run 15).
+
+=============================================  =========  =========
+Grid                                           ``VDD``    ``VSS``
+=============================================  =========  =========
+Released grid                                  2.65%      3.03%
+Seven M7 straps, memory M5 0.504 um            2.44%      2.89%
+Seven M7 straps, memory M5 0.696 um            2.29%      2.82%
+=============================================  =========  =========
+
+The worst ``VSS`` drop lies on ``state_bank[2]`` and the worst ``VDD`` drop
+on ``load_bank[3]``, so the memory straps carry the rest of the loss.
 
 Port register clock window
 --------------------------
@@ -1086,10 +1101,11 @@ Port register clock window
 Sign-off lets a port register be clocked 5% of the period from the mean,
 which is 50 ps at 1 GHz against 58.8 ps at 850 MHz. Release 1.1 measured
 38.5 ps at SS, 26.7 ps at TT and 19.8 ps at FF on ``clk``, and 6.3 ps on
-``aclk`` (100 ps allowed). The window holds with 11.5 ps to spare. The flow
-must keep the port-register taps of section `Hold at the ports`_, and lower
-their climb limit from 40 ps to 32 ps from the mean at SS, so that 18 ps
-stays for the routed clock as before.
+``aclk`` (100 ps allowed). The window holds with 11.5 ps to spare. The
+grade's flow keeps the port-register taps of section `Hold at the ports`_
+with the released climb limit of 40 ps, because the tree script is shared
+with the releases, which must rebuild byte for byte. Sign-off's clock check
+judges the window at 50 ps on every layout of the grade.
 
 Timing correlation with sign-off
 --------------------------------

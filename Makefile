@@ -73,7 +73,7 @@ signoff: eco eco1-sources eco1 grade
 	$(MAKE) --no-print-directory signoff-own-eco1 || failed="$$failed signoff-own-eco1"; \
 	$(MAKE) --no-print-directory signoff-own-grade || failed="$$failed signoff-own-grade"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both releases, the grade and every own check passed"
+	echo "signoff: no check failed outside the pending lists, and every own check passed; the verdicts are above"
 
 # Release 1.0 alone, as before ECO 1
 signoff-release: eco

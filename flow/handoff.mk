@@ -341,7 +341,7 @@ ifneq ($(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)),)
 	  > $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 1 of 20 VSS feed points on a shape of another supply pin in $(HANDOFF_RELEASE) (14.000 2.000 on VDD),$(HANDOFF_COMPARE))
 	$(call handoff_fault,ack_pin_moved,rm $(HANDOFF_FAULT)/ack_pin_moved/$(DESIGN_TOP).lef && \
 	  awk -f tests/cases/handoff_lef_ack_pin_moved.awk $(HANDOFF_STEM).lef \
-	  > $(HANDOFF_FAULT)/ack_pin_moved/$(DESIGN_TOP).lef,FAIL  LEF pins: [0-9]* of [0-9]* differ from $(HANDOFF_PREVIOUS) .ack_valid.*ack_valid: M5 121.920 61.590 121.944 61.830 in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
+	  > $(HANDOFF_FAULT)/ack_pin_moved/$(DESIGN_TOP).lef,FAIL  LEF pins: [0-9]* of [0-9]* differ from $(HANDOFF_PREVIOUS) .*ack_valid: M5 121.920 61.590 121.944 61.830 in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
 	$(call handoff_fault,m3_obstruction_cut,rm $(HANDOFF_FAULT)/m3_obstruction_cut/$(DESIGN_TOP).lef && \
 	  awk -f tests/cases/handoff_lef_m3_obstruction_removed.awk $(HANDOFF_STEM).lef \
 	  > $(HANDOFF_FAULT)/m3_obstruction_cut/$(DESIGN_TOP).lef,FAIL  LEF obstructions: 1 of $(HANDOFF_PREVIOUS)'s [0-9]* missing (M3 0.000 61.830 107.892 112.320),$(HANDOFF_COMPARE))

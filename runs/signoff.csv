@@ -16,6 +16,23 @@ injection_arbiter,setup_slack_ns,0.048138
 injection_arbiter,synth_cells,38138
 injection_arbiter,timed_endpoints,33382
 injection_arbiter,wire_length_um,304000
+injection_arbiter_1ghz,bench_grants_per_cycle,1.913
+injection_arbiter_1ghz,bench_request_to_grant_cycles,9
+injection_arbiter_1ghz,bench_steady_end_ns,2858
+injection_arbiter_1ghz,bench_steady_start_ns,458
+injection_arbiter_1ghz,cell_area_um2,6632.72
+injection_arbiter_1ghz,core_area_um2,19571
+injection_arbiter_1ghz,die_area_um2,20197.4
+injection_arbiter_1ghz,excepted_endpoints,8
+injection_arbiter_1ghz,exceptions,8
+injection_arbiter_1ghz,hold_slack_ns,0.014874
+injection_arbiter_1ghz,max_delays_ns,1
+injection_arbiter_1ghz,period_ns,1
+injection_arbiter_1ghz,power_mw,72.0511
+injection_arbiter_1ghz,setup_slack_ns,0.053743
+injection_arbiter_1ghz,synth_cells,39548
+injection_arbiter_1ghz,timed_endpoints,33516
+injection_arbiter_1ghz,wire_length_um,304477
 injection_arbiter_eco1,bench_grants_per_cycle,1.913
 injection_arbiter_eco1,bench_request_to_grant_cycles,9
 injection_arbiter_eco1,bench_steady_end_ns,3361

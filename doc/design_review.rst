@@ -34,7 +34,7 @@ buffer and two registers added, and the clock arrivals are those of the
 routed 1.0 block at FF.
 
 Rows G1 to G4 come from the review of the 1 GHz grade in the architecture
-plan, section 9. Rows G5 to G10 come from a review of the grade's plan (the
+plan, section 9, and were closed by runs 14 to 16. Rows G5 to G10 come from a review of the grade's plan (the
 specification, section 1 GHz grade) by a reviewer who had no part in it,
 who worked the port budgets, the feed points on the proposed straps, the
 track shares, the power and IR arithmetic, the budget table, the SLVT
@@ -475,7 +475,7 @@ this table was last updated at.
        the views of release 1.1 covers the feed points and supply pins.
      - The grade's sign-off (frozen check) and its hand-off check in the
        release run.
-     - open until the grade's runs cover them
+     - passes
    * - G2
      - Power scales by 1000/850 = 1.176, to about 71.9 mW with 2.4 mW per
        memory. On the released grid ``VSS`` becomes 2.56% x 1.18 = 3.03%,
@@ -487,7 +487,7 @@ this table was last updated at.
        run again after the first threshold-voltage swap.
      - IR at SS in the grade's trial and routed runs, and the sign-off's IR
        check.
-     - open until the grade's runs cover them
+     - passes
    * - G3
      - A register after the memory read makes an uncontended request take
        10 cycles. The goal of 10 still passes, but the locked reference
@@ -502,7 +502,7 @@ this table was last updated at.
        grade. If one is needed, the grade states its best period instead.
      - The locked bench on the grade's RTL and netlists, and the sign-off's
        equivalence check.
-     - open until the grade's runs cover them
+     - passes, with the one bench run of G11 open
    * - G4
      - About 1,080 endpoints have less than 176 ps of slack at 850 MHz and
        fail at 1 GHz (the pair picker into the request slots has +58.4 ps,
@@ -515,7 +515,7 @@ this table was last updated at.
        traced first.
      - The grade's trial run record (slack by unit before and after) and
        the correlation record.
-     - open until the grade's runs cover them
+     - passes
    * - G5
      - The grade's supply pins are its M7 straps, seven of each net per
        30 um instead of five, so the comparison with release 1.1's abstract

@@ -412,9 +412,22 @@ of 0 ps, the input drivers and the 5 fF output loads are release 1.1's, and
 so is ``shift`` mode, at 100 MHz with budgets of 4,000 ps. ``rst_n`` and
 ``aresetn`` are bounded by one core period, 1,000 ps. The hand-off SDC of both
 modes define ``clk`` at 1,000 ps and ``aclk`` at 2,000 ps with these
-uncertainties. The window in which the top must deliver ``aclk`` against
-``clk`` (section 4) was derived from release 1.1's crossing paths, and must
-be derived again from the grade's.
+uncertainties.
+
+The worst paths between the two clocks on the grade's layout, which
+``make grade-report-clock-crossings`` gives, are listed below for run 16 in
+ps.
+
+=============  =============  ==============
+Direction      Setup at SS    Hold at FF
+=============  =============  ==============
+aclk to clk    +360.0         +29.8
+clk to aclk    +362.8         +24.6
+=============  =============  ==============
+
+So that both directions keep the block's 12 ps hold margin, the top must
+deliver ``aclk`` at most 12 ps after ``clk`` and at most 17 ps before it,
+against 9 ps and 24 ps for release 1.1.
 
 Outline, pins and feed points
 -----------------------------
@@ -430,7 +443,7 @@ Grid (``flow/pdn_1ghz.tcl``)          Release 1.1           Release 1.2
 M7 straps of each net per 30 um       5                     7
 M7 strap through a feed point (um)    0.544                 0.544
 Other M7 straps (um)                  0.544                 0.416
-M5 straps over the memories (um)      0.312                 0.504
+M5 straps over the memories (um)      0.312                 0.696
 ====================================  ====================  ====================
 
 The ``VDD`` and ``VSS`` pins of the abstract are the M7 straps, so their

@@ -31,6 +31,9 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 11   release, sign-off pass  43,796  +44   0    +14.1  13 gr     0    15,939 core  `Run 11`_
 12   ECO 1, sign-off slice   44,026  +44   0    +14.1  n/a       0    15,939 core  `Run 12`_
 13   release 1.1, both pass  44,026  +44   0    +14.1  13 gr     0    15,939 core  `Run 13`_
+14   timing correlation      44,026  +44   0    n/a    n/a       n/a  15,939 core  `Run 14`_
+15   1 GHz trials, slices    44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 15`_
+16   1 GHz, sign-off open    44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 16`_
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
@@ -48,7 +51,10 @@ pins in runs 05 and 06, and none from run 07 on. Hold is not judged before the c
 trees are built. Run 06 routed only the nets that its ECO changed, so it has
 no overflow figure, and neither have runs 12 and 13 for ECO 1, which routed
 only the nets that it changed (run 13's figure is its release 1.0 build).
-Runs 12 and 13 count cells as sign-off does on ECO 1's layout.
+Runs 12 and 13 count cells as sign-off does on ECO 1's layout. Run 14
+timed release 1.1's layout again and built none. Runs 15 and 16 are the
+1 GHz grade at its own period, with cells counted without fill and taps,
+and run 15's row gives its committed trial.
 
 .. _Run 01: run01_trial_placement.rst
 .. _Run 02: run02_first_route.rst
@@ -63,3 +69,6 @@ Runs 12 and 13 count cells as sign-off does on ECO 1's layout.
 .. _Run 11: run11_release.rst
 .. _Run 12: run12_eco1_trials.rst
 .. _Run 13: run13_release_1_1.rst
+.. _Run 14: run14_correlation.rst
+.. _Run 15: run15_grade_trials.rst
+.. _Run 16: run16_grade_signoff.rst

@@ -120,7 +120,7 @@ OWN_CHECKS_ECO1 := "scan-shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAIN
                    "check-targets TARGETS_DEF=$(ECO1_DEF)" \
                    "check-gds-layers LAYERS_GDS=$(ECO1_RESULTS)/6_final.gds" \
                    "report-clock-trees ROUTED_DEF=$(ECO1_DEF) ROUTED_SPEF=$(ECO1_RESULTS)/6_final.spef" \
-                   "handoff-check" \
+                   "handoff-check HANDOFF_RELEASE=1.1" \
                    "power-sources-check"
 
 signoff-own-eco1: eco1

@@ -4,6 +4,70 @@ Injection arbiter: release notes
 
 .. sectnum::
 
+Release 1.2
+===========
+
+Release 1.2 of ``injection_arbiter`` is the 1 GHz grade of release 1.1:
+the same function cycle for cycle, the same die polygon, 747 signal pins,
+pin order and feed points, at 1 GHz on ``clk`` and 500 MHz on ``aclk``, with
+the port budgets scaled by 1000/1176. Its RTL is release 1.1's file for
+file, and its own flow closes it with threshold voltage and sizing alone.
+"Injection arbiter: integration notes", section Changes in release 1.2,
+gives what changed for the top.
+
+Release 1.2 is not signed off. Its figures come from run 17, made in a
+fresh clone of commit 0919280 with an empty build folder, which ran ``make
+signoff handoff handoff-check`` in one call. The sign-off command gave
+``SIGNOFF OPEN`` for ``injection_arbiter_1ghz``: 25 checks passed, and the
+bench, coverage, mutant and netlist checks stand open on one bench run. The
+locked bench's ``reset_edges`` and ``counter_resets`` tests drop a reset
+pin 0.55 ns before an ``aclk`` edge by waiting half a period less 0.55 ns,
+which is -0.05 ns at 1.000 ns, and the simulator stops. Every own check of
+the grade passed. The same run signed off releases 1.0 and 1.1 unchanged.
+
+The figures of release 1.1 and the grade are compared below.
+
+========================================  ======================  ======================
+Figure                                    Release 1.1 (run 13)    Release 1.2 (run 17)
+========================================  ======================  ======================
+Clocks                                    850 MHz, 425 MHz        1 GHz, 500 MHz
+Setup at SS, ``func`` (estimate)          +44.0 ps                +53.7 ps
+Setup at SS, ``shift``                    +1,072.4 ps             +913.1 ps
+Hold at FF, both modes                    +14.1 ps                +14.9 ps
+Static IR drop, VDD and VSS (estimate)    2.25%, 2.56%            2.29%, 2.82%
+Power at the workload, SS (estimate)      60.8 mW                 72.1 mW
+Cells without fill and taps               44,026                  44,688
+RVT, LVT, SLVT share                      89.4%, 8.8%, 1.8%       77.2%, 14.6%, 8.2%
+Clock skew, ``clk`` (project's report)    93.6 ps                 59.4 ps
+Port register window, ``clk``, SS         38.5 ps                 37.4 ps
+Global-route overflow (first, repaired)   13, 7 edges             36, 30 edges
+M6 and M7 track share (blocked tracks)    23.5%, 23.0%            23.5%, 27.7%
+Scan chains                               12, 645 to 677 flops    12, 648 to 649 flops
+========================================  ======================  ======================
+
+``make handoff`` builds the views of release 1.2 into ``build/handoff_1.2``,
+and ``make handoff-check`` holds them to the RTL, the outline, the feed
+points and the grade's constraints, and compares the abstract and Liberty
+views with release 1.1's: the outline, signal pins and Liberty pins must be
+equal, every feed point must lie on an M7 shape of its own net, and the
+obstructions may differ on M5 to M7 only. The views and their checks are
+otherwise those of release 1.0, listed below. The top must use release
+1.2's SDC with its views, deliver ``aclk`` at most 12 ps after ``clk`` and
+at most 17 ps before it, and connect the same feed points on release 1.2's
+M7 straps.
+
+These stay open in release 1.2, each in the grade's pending list:
+
+- The bench, coverage, mutant and netlist checks on the run that the locked
+  bench cannot make at 1.000 ns.
+- ``VSS`` drops 2.82%, over the grade's own target of 2.8% and under the
+  3% limit.
+- Global routing ends with 30 edges one track over the reserved capacity
+  after repair, with free tracks, and the router finishes clean.
+
+The open items of releases 1.0 and 1.1 stand, except that the layout tool's
+miscorrelation with sign-off is now traced (run 14).
+
 Release 1.1
 ===========
 

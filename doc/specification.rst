@@ -1070,7 +1070,7 @@ M6 pitch, width           6 um, 0.544 um    unchanged
 M6 tracks                 110 (23.5%)       110 (23.5%)
 M7 pitch                  6 um              4.286 um
 M7 width                  0.544 um          0.544 um at feed points, 0.416 um
-M7 tracks per 30 um       110 (23.5%)       130 (27.7%)
+M7 tracks per 30 um       108 (23.0%)       130 (27.7%)
 M7 metal per 30 um        5.44 um           6.08 um
 ========================  ================  ================
 

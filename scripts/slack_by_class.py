@@ -3,11 +3,8 @@
 # slack_by_class.py    Setup slack of the grade's endpoint classes
 # =============================================================================
 
-"""Groups the endpoints that have less than the period's cut of slack in one
-sign-off run (release 1.1 at 850 MHz) by the classes of the specification's
-1 GHz grade section, and gives each class's worst slack there and in a second
-run (the grade at 1 GHz). Both inputs are the per-endpoint tables that the
-sign-off command's timing step writes (timing/func/SS/sta.tsv)."""
+# The inputs are the per-endpoint tables of two sign-off runs
+# (timing/func/SS/sta.tsv): release 1.1 at 850 MHz, then the grade.
 
 import argparse
 import re

@@ -4,6 +4,9 @@
 
 PYTHON        ?= python3
 TOOL_THREADS  := 4
+
+# Lines of the layout tool's logs about its own run time and memory
+TOOL_RUN_LINES := tools/run_time_lines.txt
 DESIGN_TOP    := injection_arbiter
 RTL_FILES     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

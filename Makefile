@@ -37,7 +37,7 @@ include model/model.mk
 # Testbench
 # -----------------------------------------------------------------------------
 
-.PHONY: bench bench-fault
+.PHONY: bench bench-fault bench-reset-edge-fault reset-falls
 bench:
 	bash tests/run_bench.sh
 
@@ -46,6 +46,17 @@ bench:
 # and on the unchanged RTL with the model's former 200-cycle check put back.
 bench-fault:
 	bash tests/bench_fault.sh
+
+# The reset-edge run fails, naming the position and the period, at a period
+# whose clk low phase cannot hold its early position (0.03 ns).
+bench-reset-edge-fault:
+	bash tests/reset_edge_fault.sh
+
+# Every bench run of releases 1.0 and 1.1 at their period, compared fall for
+# fall and line for line with the bench of another revision (REVISION=v1.2).
+reset-falls:
+	@test -n "$(REVISION)" || { echo "reset-falls: give REVISION, the bench to compare with"; exit 1; }
+	bash tests/reset_falls.sh $(REVISION) $(PERIOD)
 
 # -----------------------------------------------------------------------------
 # Sign-off runs

@@ -674,6 +674,57 @@ Scan chains                                12, within 10%              project s
 Shapes on M8, M9 and their vias            none                        sign-off, project script
 =========================================  ==========================  =====================
 
+Verification
+============
+
+This section gives the meaning of the bench's timing where the runs depend
+on the clock period. The runs themselves are listed in the README and in the
+design review.
+
+Reset-edge positions
+--------------------
+
+The ``reset_edges`` run, and ``counter_resets`` from release 1.1 on, drop a
+reset pin between clock edges with a write of ``E2E_LIMIT`` in flight (the
+design review, row R18). Each fall lies in the ``clk`` cycle that ends at an
+``aclk`` rising edge, inside that cycle's low phase:
+
+- after the bench's step at the falling ``clk`` edge, in which the bench
+  counts the cycle, samples the outputs and drives the inputs. The bench
+  counts a reset from the cycle of its fall, so a fall ahead of its step
+  would be counted one cycle early;
+- before the ``aclk`` rising edge, which is a rising ``clk`` edge and the
+  first edge that samples the fall.
+
+The three positions are named by their distance to the ``aclk`` edge at the
+release period of 1.176 ns, where the low phase is 0.588 ns long. At a
+period P, a position given as e ns lies e x P / 1.176 ns before the edge, so
+that it keeps its share of the low phase. At 1.176 ns every fall lies at
+the simulated time of releases 1.0 to 1.2.
+
+==========  ==============  ============  ==========  ==========  =========================================
+Position    At 1.176 ns     Share of the  At 1.1 ns   At 1.0 ns   Meaning
+            (before edge)   low phase
+==========  ==============  ============  ==========  ==========  =========================================
+late        0.05 ns         8.5%          0.047 ns    0.043 ns    just before the sampling edge
+middle      0.30 ns         51.0%         0.281 ns    0.255 ns    in the middle of the low phase
+early       0.55 ns         93.5%         0.514 ns    0.468 ns    just after the bench's step (0.038 ns
+                                                                  after the falling edge at 1.176 ns,
+                                                                  0.032 ns at 1.000 ns)
+==========  ==============  ============  ==========  ==========  =========================================
+
+A position less than one time step (1 ps) from either end of the low phase
+cannot be placed. The run then ends with an error that names the position
+and the period, and with ``BENCH FAIL``. With the three positions above this
+happens only below a period of about 0.031 ns, where the early position
+comes within 1 ps of the falling edge.
+
+The simulations have no delays: the RTL is zero-delay, and the netlists'
+cells come from Liberty without delays. The three positions therefore
+differ only in their place between the bench's step and the edge. How near
+to an edge a real pin may fall is left to static timing, through the reset
+pins' ``set_max_delay`` and the two-stage synchronizers (section Resets).
+
 ECO 1: grant counters
 =====================
 

@@ -2891,13 +2891,27 @@ module injection_arbiter_tb;
   // Run: reset pins falling between clock edges
   // ===========================================================================
 
-  // Drives a reset pin low early ns before the next aclk rising edge, which
-  // lies on a clk rising edge, and within the same clk cycle
+  // Drives a reset pin low in the clk low phase that ends at the next aclk
+  // rising edge: after the bench's step at the falling clk edge, before the
+  // aclk edge. early is the fall's distance to the aclk edge at the release
+  // period, and at any period the fall keeps its share of the low phase
+  // (the specification, section Verification). A fall less than a time step
+  // from either end of the phase cannot be placed, and ends the run.
+  localparam real RESET_EDGE_PERIOD_NS = 1.176;
+
   task automatic fall_before_aclk_edge(bit core, real early);
+    real lead = early * (period_ns / RESET_EDGE_PERIOD_NS);
     @(cycle_done);
     while (aclk)
       @(cycle_done);
-    #(period_ns / 2.0 - early);
+    if (lead < 0.001 || period_ns / 2.0 - lead < 0.001) begin
+      model.fail({$sformatf("reset fall %0.3f ns before the aclk edge (at %0.3f ns) cannot be placed at a clk period of %0.3f ns: ",
+                            early, RESET_EDGE_PERIOD_NS, period_ns),
+                  $sformatf("%0.4f ns before the edge is under 1 ps from an end of the clk low phase of %0.4f ns",
+                            lead, period_ns / 2.0)});
+      finish_run();
+    end
+    #(period_ns / 2.0 - lead);
     if (core)
       core_reset_assert();
     else

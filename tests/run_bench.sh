@@ -5,7 +5,10 @@
 
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+# BENCH_ROOT runs the bench of another tree with the same layout (rtl/, tb/,
+# sim/), BENCH_EXTRA adds source files, and BENCH_PERIOD replaces the first
+# clock's period.
+root=${BENCH_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
 cd "$root"
 out=${BENCH_OUT:-build/bench}
 design_json=${DESIGN_JSON:-design.json}
@@ -29,6 +32,8 @@ for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
 ' "$design_json")
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_json")
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design_json")
+period=${BENCH_PERIOD:-$period}
+read -r -a extra <<< "${BENCH_EXTRA:-}"
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -38,7 +43,7 @@ verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial unique --x-assign unique -j 4 \
   --top-module "$top" --Mdir "$out/obj" -o bench \
-  sim/fakeregfile_128x64.sv "${design[@]}" "$cells" > "$out/build.log" 2>&1 || {
+  sim/fakeregfile_128x64.sv "${design[@]}" "${extra[@]}" "$cells" > "$out/build.log" 2>&1 || {
     grep -m 5 '%Error' "$out/build.log" || tail -20 "$out/build.log"
     echo "bench build failed, see $out/build.log"
     exit 1

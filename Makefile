@@ -146,7 +146,8 @@ signoff-own-eco1: eco1
 # scan shift through every chain, floorplan settings, the remaining targets,
 # GDS layers, clock trees and the feed points, which must be release 1.1's.
 # Then the four-state check of the grade's RTL, the check that its sources
-# are release 1.1's, and its hand-off views against 1.1's.
+# are release 1.1's, the hand-off views of release 1.2 against 1.1's, and
+# those of release 1.2.1, which must equal release 1.2's.
 OWN_CHECKS_GRADE := "scan-shift SCAN_NETLIST=$(GRADE_ECO)/6_final.v" \
                     "check-floorplan" \
                     "check-targets TARGETS_DEF=$(GRADE_ECO)/6_final.def" \
@@ -161,7 +162,8 @@ signoff-own-grade: grade
 	done; \
 	$(MAKE) --no-print-directory xcheck-grade || failed="$$failed xcheck-grade"; \
 	$(MAKE) --no-print-directory grade-sources-check || failed="$$failed grade-sources-check"; \
-	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.2 || failed="$$failed handoff-check"; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.2 || failed="$$failed handoff-check-1.2"; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.2.1 || failed="$$failed handoff-check-1.2.1"; \
 	if [ -n "$$failed" ]; then echo "signoff-own-grade: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own-grade: every own check passed"
 

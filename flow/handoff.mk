@@ -8,10 +8,10 @@
 
 # Each release is written from its own routed database, with its own
 # constraints, into its own folder. The newest is the default, and
-# HANDOFF_RELEASE=1.0 or 1.1 builds and checks the views of that release as
-# they were handed off.
-HANDOFF_RELEASES        := 1.0 1.1 1.2
-HANDOFF_RELEASE         := 1.2
+# HANDOFF_RELEASE=1.0, 1.1 or 1.2 builds and checks the views of that release
+# as they were handed off.
+HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1
+HANDOFF_RELEASE         := 1.2.1
 
 HANDOFF_SOURCE_1.0      := $(ECO_RESULTS)/6_final
 HANDOFF_RTL_1.0         := rtl/$(DESIGN_TOP).sv
@@ -36,6 +36,18 @@ HANDOFF_CONSTRAINTS_1.2 := constraints/1ghz
 HANDOFF_PIN_ORDER_1.2   := $(GRADE_RESULTS)/pin_order.csv
 HANDOFF_DIR_1.2         := build/handoff_1.2
 HANDOFF_PREVIOUS_1.2    := 1.1
+
+# The signed-off grade: release 1.2 with a change to the bench alone, so its
+# views are written from release 1.2's database with its constraints and
+# must equal release 1.2's byte for byte.
+HANDOFF_SOURCE_1.2.1      := $(HANDOFF_SOURCE_1.2)
+HANDOFF_RTL_1.2.1         := $(HANDOFF_RTL_1.2)
+HANDOFF_CONFIG_1.2.1      := $(HANDOFF_CONFIG_1.2)
+HANDOFF_CONSTRAINTS_1.2.1 := $(HANDOFF_CONSTRAINTS_1.2)
+HANDOFF_PIN_ORDER_1.2.1   := $(HANDOFF_PIN_ORDER_1.2)
+HANDOFF_DIR_1.2.1         := build/handoff_1.2.1
+HANDOFF_PREVIOUS_1.2.1    := 1.2
+HANDOFF_SAME_1.2.1        := yes
 
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not one of $(HANDOFF_RELEASES))
@@ -66,10 +78,13 @@ HANDOFF_SDC          := $(HANDOFF_WORK)/func_views.sdc
 
 # The abstract and the Liberty pins must equal those of the release before,
 # whose abstract and Liberty views are built in its own folder as needed.
+# A release that must equal the one before byte for byte needs all of its
+# views.
 HANDOFF_PREVIOUS       := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
+HANDOFF_SAME           := $(HANDOFF_SAME_$(HANDOFF_RELEASE))
 HANDOFF_PREVIOUS_STEM  := $(HANDOFF_DIR_$(HANDOFF_PREVIOUS))/$(DESIGN_TOP)
-HANDOFF_PREVIOUS_VIEWS := $(if $(HANDOFF_PREVIOUS),$(HANDOFF_PREVIOUS_STEM).lef \
-                            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREVIOUS_STEM)_$(corner).lib))
+HANDOFF_PREVIOUS_VIEWS := $(if $(HANDOFF_PREVIOUS),$(if $(HANDOFF_SAME),handoff,$(HANDOFF_PREVIOUS_STEM).lef \
+                            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREVIOUS_STEM)_$(corner).lib)))
 
 HANDOFF_TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES), \
                             $(HANDOFF_STEM)_$(mode)_setup_$(HANDOFF_SETUP_CORNER).rpt \
@@ -262,6 +277,14 @@ HANDOFF_COMPARE = $(strip $(PYTHON) scripts/compare_release.py --top $(DESIGN_TO
 # release 1.1's.
 HANDOFF_COMPARE_OPTIONS_1.2 := --feed-points signoff/power_sources.toml --free-layers M5 M6 M7
 
+# Release 1.2.1 is compared with 1.2 by the same rules, and every view must
+# equal 1.2's: byte for byte, except the timing and drop reports, which name
+# their folder and hold the tool's run time, and are compared line for line
+# without them.
+HANDOFF_REPORTS := $(HANDOFF_TIMING_REPORTS) $(filter %.rpt,$(HANDOFF_IR_REPORTS))
+HANDOFF_COMPARE_OPTIONS_1.2.1 := $(HANDOFF_COMPARE_OPTIONS_1.2) --same $(notdir $(filter-out $(HANDOFF_REPORTS),$(HANDOFF_VIEWS))) \
+                                 --same-text $(notdir $(HANDOFF_REPORTS)) --variable-lines $(TOOL_RUN_LINES)
+
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
 COMMA         := ,
 
@@ -311,6 +334,9 @@ endef
 #   lef_pin_moved        a LEF with req_valid[0] one M4 track higher
 #   lef_obstruction_cut  a LEF without the M7 obstruction over the L's upper arm
 #   liberty_pin_dropped  the SS Liberty without one output pin
+# and, where every view must equal the previous release's:
+#   view_changed         a TT SPEF with one more line
+#   report_changed       a VSS drop report with one more line
 handoff-check-fault: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-previous)
 	$(call handoff_fault,pin_removed,rm $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib && \
 	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
@@ -356,7 +382,13 @@ ifneq ($(HANDOFF_PREVIOUS),)
 	$(call handoff_fault,liberty_pin_dropped,rm $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib && \
 	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
 	  > $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib,FAIL  Liberty ss pins: 1 of $(HANDOFF_PREVIOUS)'s missing (grant0_valid),$(HANDOFF_COMPARE))
-	@echo "$@: all $(if $(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)),fifteen,eleven) cases failed as they must"
+ifneq ($(HANDOFF_SAME),)
+	$(call handoff_fault,view_changed,rm $(HANDOFF_FAULT)/view_changed/$(DESIGN_TOP)_tt.spef && \
+	  { cat $(HANDOFF_STEM)_tt.spef; echo; } > $(HANDOFF_FAULT)/view_changed/$(DESIGN_TOP)_tt.spef,FAIL  views equal: 1 of [0-9]* differ from $(HANDOFF_PREVIOUS) ($(DESIGN_TOP)_tt.spef),$(HANDOFF_COMPARE))
+	$(call handoff_fault,report_changed,rm $(HANDOFF_FAULT)/report_changed/$(DESIGN_TOP)_ir_VSS.rpt && \
+	  { cat $(HANDOFF_STEM)_ir_VSS.rpt; echo "worst drop 0.00 mV"; } > $(HANDOFF_FAULT)/report_changed/$(DESIGN_TOP)_ir_VSS.rpt,FAIL  reports equal: 1 of [0-9]* differ from $(HANDOFF_PREVIOUS) ($(DESIGN_TOP)_ir_VSS.rpt),$(HANDOFF_COMPARE))
+endif
+	@echo "$@: all $(if $(HANDOFF_SAME),seventeen,$(if $(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)),fifteen,eleven)) cases failed as they must"
 else
 	@echo "$@: all eight cases failed as they must"
 endif

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import filecmp
 import os
 import re
 import sys
@@ -362,6 +363,13 @@ def main():
                         "judged by them instead of shape for shape")
     parser.add_argument("--free-layers", nargs="+", default=[],
                         help="layers whose obstructions may differ where they still cover the previous ones")
+    parser.add_argument("--same", nargs="+", default=[], metavar="VIEW",
+                        help="view files that must equal the previous release's byte for byte")
+    parser.add_argument("--same-text", nargs="+", default=[], metavar="REPORT",
+                        help="reports that must equal the previous release's line for line, with each "
+                        "release's folder names and the lines that --variable-lines gives left out")
+    parser.add_argument("--variable-lines", help="file of patterns, one a line, of lines that a tool "
+                        "writes about its own run (times, memory), which differ from run to run")
     arguments = parser.parse_args()
 
     results = []
@@ -430,6 +438,69 @@ def main():
         if not pins:
             faults.append("no pin")
         result(not faults, name, "; ".join(faults) or f"{len(pins)} pins, names and directions as in {label}")
+
+    # Views equal byte for byte
+    if arguments.same:
+        differing, unreadable = [], []
+        for view in arguments.same:
+            try:
+                if not filecmp.cmp(os.path.join(arguments.views, view),
+                                   os.path.join(arguments.previous_views, view), shallow=False):
+                    differing.append(view)
+            except OSError as error:
+                unreadable.append(f"{view}: {error.strerror}")
+        faults = []
+        if differing:
+            faults.append(f"{len(differing)} of {len(arguments.same)} differ from {label} ({listing(differing)})")
+        if unreadable:
+            faults.append(f"{len(unreadable)} can't be read ({'; '.join(unreadable)})")
+        result(not faults, "views equal", "; ".join(faults) or
+               f"{len(arguments.same)} files byte for byte as in {label}")
+
+    # Reports equal line for line
+    if arguments.same_text:
+        faults, left_out = [], 0
+        try:
+            patterns = []
+            if arguments.variable_lines:
+                with open(arguments.variable_lines) as file:
+                    patterns = [re.compile(line.rstrip("\n")) for line in file
+                                if line.strip() and not line.startswith("#")]
+                if not patterns:
+                    raise ValueError(f"no pattern in {arguments.variable_lines}")
+        except (OSError, ValueError, re.error) as error:
+            result(False, "reports equal", f"can't be compared ({error})")
+        else:
+            def lines(folder, report):
+                kept, dropped = [], 0
+                names = (os.path.normpath(folder) + "_work", os.path.normpath(folder))
+                with open(os.path.join(folder, report)) as file:
+                    for line in file:
+                        if any(pattern.search(line) for pattern in patterns):
+                            dropped += 1
+                            continue
+                        for name in names:
+                            line = line.replace(name, "<folder>")
+                        kept.append(line)
+                return kept, dropped
+
+            differing = []
+            for report in arguments.same_text:
+                try:
+                    (mine, dropped), (theirs, _) = (lines(arguments.views, report),
+                                                    lines(arguments.previous_views, report))
+                except OSError as error:
+                    faults.append(f"{report} can't be read ({error.strerror})")
+                    continue
+                left_out += dropped
+                if mine != theirs:
+                    differing.append(report)
+            if differing:
+                faults.insert(0, f"{len(differing)} of {len(arguments.same_text)} differ from {label} "
+                              f"({listing(differing)})")
+            result(not faults, "reports equal", "; ".join(faults) or
+                   f"{len(arguments.same_text)} reports line for line as in {label}, with the folder names "
+                   f"and {left_out} lines of the tool's run time and memory left out")
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")

@@ -283,7 +283,8 @@ HANDOFF_COMPARE_OPTIONS_1.2 := --feed-points signoff/power_sources.toml --free-l
 # without them.
 HANDOFF_REPORTS := $(HANDOFF_TIMING_REPORTS) $(filter %.rpt,$(HANDOFF_IR_REPORTS))
 HANDOFF_COMPARE_OPTIONS_1.2.1 := $(HANDOFF_COMPARE_OPTIONS_1.2) --same $(notdir $(filter-out $(HANDOFF_REPORTS),$(HANDOFF_VIEWS))) \
-                                 --same-text $(notdir $(HANDOFF_REPORTS)) --variable-lines $(TOOL_RUN_LINES)
+                                 --same-text $(notdir $(HANDOFF_REPORTS)) --variable-lines $(TOOL_RUN_LINES) \
+                                 --folders $(HANDOFF_DIR) $(HANDOFF_DIR_$(HANDOFF_PREVIOUS))
 
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
 COMMA         := ,

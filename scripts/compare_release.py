@@ -370,6 +370,9 @@ def main():
                         "release's folder names and the lines that --variable-lines gives left out")
     parser.add_argument("--variable-lines", help="file of patterns, one a line, of lines that a tool "
                         "writes about its own run (times, memory), which differ from run to run")
+    parser.add_argument("--folders", nargs="+", default=[],
+                        help="the folders that the two releases' reports were written in, whose names "
+                        "(with their work folders) are left out of the reports' comparison")
     arguments = parser.parse_args()
 
     results = []
@@ -471,9 +474,12 @@ def main():
         except (OSError, ValueError, re.error) as error:
             result(False, "reports equal", f"can't be compared ({error})")
         else:
+            names = sorted({os.path.normpath(folder) + suffix
+                            for folder in arguments.folders or (arguments.views, arguments.previous_views)
+                            for suffix in ("_work", "")}, key=len, reverse=True)
+
             def lines(folder, report):
                 kept, dropped = [], 0
-                names = (os.path.normpath(folder) + "_work", os.path.normpath(folder))
                 with open(os.path.join(folder, report)) as file:
                     for line in file:
                         if any(pattern.search(line) for pattern in patterns):

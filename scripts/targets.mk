@@ -146,3 +146,28 @@ timing-correlation:
 	  TIMING_SPEF=$(CORRELATION_DIR)/signoff.spef TIMING_REPORT=$(CORRELATION_DIR)/signoff.rpt \
 	  $(OPENROAD) -no_splash -no_init -exit scripts/timing_correlation.tcl > $(CORRELATION_DIR)/signoff.log 2>&1
 	cat $(CORRELATION_DIR)/table.txt
+
+# The grade's mutant table at 1.000 ns against release 1.1's at 1.176 ns,
+# from the sign-off runs of make signoff. A mutant that release 1.1's run
+# catches and the grade's lets survive fails it. The fault case turns the
+# grade's first caught mutant into a survivor, which must fail.
+MUTANTS_RELEASE := $(BUILD)/signoff/eco1_full/mutants/mutants.csv
+MUTANTS_GRADE   := $(BUILD)/signoff/grade_full/mutants/mutants.csv
+MUTANTS_LABELS  := --labels "release 1.1, 1.176 ns" "grade, 1.000 ns"
+
+.PHONY: compare-mutants compare-mutants-fault
+
+compare-mutants:
+	$(PYTHON) scripts/compare_mutants.py $(MUTANTS_RELEASE) $(MUTANTS_GRADE) $(MUTANTS_LABELS)
+
+compare-mutants-fault:
+	@mkdir -p $(BUILD)/mutants_fault
+	awk -F, 'BEGIN { OFS = "," } !done && $$3 == "caught" { $$3 = "survived"; $$4 = ""; done = 1 } { print }' \
+	  $(MUTANTS_GRADE) > $(BUILD)/mutants_fault/mutants.csv
+	@if $(PYTHON) scripts/compare_mutants.py $(MUTANTS_RELEASE) $(BUILD)/mutants_fault/mutants.csv $(MUTANTS_LABELS) \
+	    > $(BUILD)/mutants_fault/compare.log 2>&1; then \
+	  cat $(BUILD)/mutants_fault/compare.log; echo "$@: the table with a new survivor passed"; exit 1; fi
+	@grep "^FAIL  mutant [0-9]* (.*) caught in release 1.1, 1.176 ns, survived in grade, 1.000 ns" \
+	  $(BUILD)/mutants_fault/compare.log || \
+	  { cat $(BUILD)/mutants_fault/compare.log; echo "$@: failed, but not on the new survivor"; exit 1; }
+	@echo "$@: the table with a new survivor failed as it must"

@@ -38,6 +38,8 @@ step eco1-front bash -c "make eco1-sources && signoff run signoff/injection_arbi
 # Stack script and the project's own checks on bad inputs
 step stack make check-stack
 step stack-fault make check-stack-fault
+# The reset-edge run at a period whose clk low phase cannot hold a fall
+step reset-edge-fault make bench-reset-edge-fault
 
 # Synthesis and the flow through global placement
 step synthesis make synth

@@ -39,7 +39,8 @@ specification, section 1 GHz grade) by a reviewer who had no part in it,
 who worked the port budgets, the feed points on the proposed straps, the
 track shares, the power and IR arithmetic, the budget table, the SLVT
 share, the port window and the frozen table through it. Row G11 was found
-by the grade's first sign-off run.
+by the grade's first sign-off run and closed by run 18, the release run of
+release 1.2.1, which signed the grade off.
 
 Findings
 ========
@@ -502,7 +503,7 @@ this table was last updated at.
        grade. If one is needed, the grade states its best period instead.
      - The locked bench on the grade's RTL and netlists, and the sign-off's
        equivalence check.
-     - passes, with the one bench run of G11 open
+     - passes (the bench on the grade since run 18)
    * - G4
      - About 1,080 endpoints have less than 176 ps of slack at 850 MHz and
        fail at 1 GHz (the pair picker into the request slots has +58.4 ps,
@@ -592,11 +593,19 @@ this table was last updated at.
        ``+test=resets,reset_edges,late_ack,counter_resets`` fails at the
        grade's period, with it the coverage, mutant and netlist runs.
      - high
-     - The bench is locked and the design is not at fault, so the item
-       stands open in the grade's pending list. ``resets`` and ``late_ack``
-       pass at 1.000 ns, and both tests pass at 1.1 ns and 1.176 ns.
-     - Sign-off's bench, coverage, mutant and netlist checks on the grade.
-     - open
+     - The design is not at fault. Release 1.2.1 changes the bench's
+       reset-edge task alone: each position is given by its distance to the
+       ``aclk`` edge at 1.176 ns and keeps its share of the ``clk`` low
+       phase at any period, so every fall stays between the bench's
+       falling-edge step and the edge, at the same simulated time as before
+       at 1.176 ns (the specification, section Verification). A position
+       that cannot be placed ends the run with an error that names it and
+       the period.
+     - Sign-off's bench, coverage, mutant and netlist checks on the grade at
+       1.000 ns; every bench run of releases 1.0 and 1.1 at 1.176 ns
+       compared line for line and fall for fall with release 1.2's bench
+       (``make reset-falls``); ``make bench-reset-edge-fault`` at 0.03 ns.
+     - passes, run 18
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

@@ -21,7 +21,8 @@ is fixed at the RTL freeze.
 
 This edition describes release 1.1. The figures of sections 2 to 6 are those
 of release 1.0 in run 11, and section 9 gives release 1.1's where they
-differ. Section 10 describes release 1.2, the block's 1 GHz grade.
+differ. Section 10 describes release 1.2, the block's 1 GHz grade, and
+section 11 release 1.2.1, the same grade signed off.
 
 Hand-off views
 ==============
@@ -34,7 +35,8 @@ outline, the feed points of the sign-off configuration and the project's
 constraints. Release 1.0's views are built from the ECO stage's database
 into ``build/handoff_1.0`` with ``make handoff HANDOFF_RELEASE=1.0``, and
 checked with ``make handoff-check HANDOFF_RELEASE=1.0``. Without
-``HANDOFF_RELEASE``, both targets build and check release 1.2 (section 10).
+``HANDOFF_RELEASE``, both targets build and check release 1.2.1 (section
+11), and ``HANDOFF_RELEASE=1.2`` builds and checks release 1.2 (section 10).
 Every file name except the stack script's begins with ``injection_arbiter``. The timing views and reports rest
 on the memories' typical-only timing model, and their figures are estimates.
 
@@ -500,3 +502,22 @@ the grade's routed database after its post-route ECO stage, with the same
 file names as in section 2. ``make handoff-check`` checks them and compares
 them with release 1.1's views in ``build/handoff``, which it builds from
 release 1.1's database where they are missing or out of date.
+
+Changes in release 1.2.1
+========================
+
+Release 1.2.1 is release 1.2 signed off. It changes only the bench's
+placement of reset falls between clock edges, which could not run at
+1.000 ns ("Injection arbiter: specification", section Verification). The
+grade's RTL, constraints, layout and views are release 1.2's, so nothing
+changes for the top: section 10 holds for release 1.2.1 as written.
+
+``make handoff`` builds release 1.2.1's views into ``build/handoff_1.2.1``
+from the grade's routed database, as for release 1.2. ``make
+handoff-check`` checks them, compares them with release 1.2's by the rules
+of section 10, and holds them equal to release 1.2's: every view byte for
+byte, except the six timing and drop reports, which name the folder that
+they were written in and hold the layout tool's lines about its own run
+time and memory, and which must be equal line for line without those. It
+builds release 1.2's views in ``build/handoff_1.2`` where they are missing
+or out of date.

@@ -4,6 +4,63 @@ Injection arbiter: release notes
 
 .. sectnum::
 
+Release 1.2.1
+=============
+
+Release 1.2.1 of ``injection_arbiter`` is the 1 GHz grade of release 1.2,
+signed off. Only the bench changed: the task that drops a reset pin between
+clock edges gave each fall a fixed distance before the ``aclk`` edge by
+waiting half a period less that distance, which is negative at 1.000 ns.
+Each fall now keeps its share of the ``clk`` low phase at any period
+("Injection arbiter: specification", section Verification), and lies at the
+same simulated time as before at 1.176 ns: every bench run of releases 1.0
+and 1.1 repeats line for line and fall for fall against release 1.2's bench
+(``make reset-falls REVISION=v1.2``). A fall that the period cannot hold
+ends the run with an error that names the position and the period (``make
+bench-reset-edge-fault``, in CI). The design, constraints, flow settings and
+layout are release 1.2's; nothing changes for the top.
+
+Its figures come from run 18, made in a fresh clone of commit 5dc4e41 with
+an empty build folder, which ran ``make signoff handoff handoff-check`` in
+one call. The sign-off command gave ``SIGNOFF PASS`` for
+``injection_arbiter_1ghz`` with 30 checks and for releases 1.0 and 1.1
+unchanged. The DEFs and databases of the three configurations are byte for
+byte those of run 17, so every figure of release 1.2 stands, and the bench's
+own figures are now judged at 1.000 ns:
+
+========================================  ======================  ======================
+Figure                                    Release 1.2 (run 17)    Release 1.2.1 (run 18)
+========================================  ======================  ======================
+Verdict of ``injection_arbiter_1ghz``     SIGNOFF OPEN            SIGNOFF PASS
+Bench runs at 1.000 ns                    11 of 12                12 of 12
+Netlist runs                              22 of 24                24 of 24
+Line and branch coverage                  open                    98.817%, 98.658%
+Mutants caught, all and control           open                    93.3%, 95%
+Setup at SS, hold at FF                   +53.7 ps, +14.9 ps      +53.7 ps, +14.9 ps
+Static IR drop, VDD and VSS (estimate)    2.29%, 2.82%            2.29%, 2.82%
+Power at the workload, SS (estimate)      72.05 mW                72.05 mW
+========================================  ======================  ======================
+
+The mutant table at 1.000 ns has release 1.1's verdicts at 1.176 ns, mutant
+for mutant (``make compare-mutants``).
+
+``make handoff`` builds release 1.2.1's views into ``build/handoff_1.2.1``
+from the grade's database, and ``make handoff-check`` holds them to the
+checks of release 1.2 and equal to release 1.2's views: byte for byte, and
+the timing and drop reports line for line without their folder names and
+the layout tool's run-time lines. Run 18 checked them so.
+
+These stay open in release 1.2.1:
+
+- ``VSS`` drops 2.82%, over the grade's own target of 2.8% and under the
+  3% limit.
+- Global routing ends with 30 edges one track over the reserved capacity
+  after repair, with free tracks, and the router finishes clean.
+- The grade's repairs keep the layout tool's heavier extraction, so some of
+  its threshold-voltage swaps are not needed in sign-off.
+
+The other open items of releases 1.0 and 1.1 stand.
+
 Release 1.2
 ===========
 

@@ -713,6 +713,9 @@ early       0.55 ns         93.5%         0.514 ns    0.468 ns    just after the
                                                                   0.032 ns at 1.000 ns)
 ==========  ==============  ============  ==========  ==========  =========================================
 
+The figures at 1.1 and 1.000 ns follow from the rule, and run 18 measured
+them, with those at 1.176 and 0.9 ns, through a monitor of the reset pins.
+
 A position less than one time step (1 ps) from either end of the low phase
 cannot be placed. The run then ends with an error that names the position
 and the period, and with ``BENCH FAIL``. With the three positions above this

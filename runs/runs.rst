@@ -35,6 +35,7 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 15   1 GHz trials, slices    44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 15`_
 16   1 GHz, sign-off open    44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 16`_
 17   release 1.2, open       44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 17`_
+18   release 1.2.1, pass     44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 18`_
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
@@ -53,7 +54,7 @@ trees are built. Run 06 routed only the nets that its ECO changed, so it has
 no overflow figure, and neither have runs 12 and 13 for ECO 1, which routed
 only the nets that it changed (run 13's figure is its release 1.0 build).
 Runs 12 and 13 count cells as sign-off does on ECO 1's layout. Run 14
-timed release 1.1's layout again and built none. Runs 15 to 17 are the
+timed release 1.1's layout again and built none. Runs 15 to 18 are the
 1 GHz grade at its own period, with cells counted without fill and taps,
 and run 15's row gives its committed trial.
 
@@ -74,3 +75,4 @@ and run 15's row gives its committed trial.
 .. _Run 15: run15_grade_trials.rst
 .. _Run 16: run16_grade_signoff.rst
 .. _Run 17: run17_release_1_2.rst
+.. _Run 18: run18_release_1_2_1.rst

@@ -5,7 +5,7 @@
 # The grade runs the release's rules on its own sources, constraints, flow
 # settings and grid, in a build folder of its own. The released files and
 # databases are never touched by it.
-GRADE_FLOW_VARS = FLOW_WORK=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth EQ_DIR=$(GRADE_DIR)/eqcheck \
+GRADE_FLOW_VARS = FLOW_WORK=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth EQ_DIR=$(GRADE_DIR)/equivalence \
                   TARGETS_DIR=$(GRADE_DIR)/targets SCAN_SHIFT_DIR=$(GRADE_DIR)/scan_shift \
                   CLOCK_SDC=constraints/1ghz/func.sdc EARLY_CONFIG=$(GRADE_CFG) EARLY_OUT=build/signoff/grade_early_place \
                   CONSTRAINTS_DIR=constraints/1ghz FLOW_CONFIG=flow/config_1ghz.mk FLOW_GRID=flow/pdn_1ghz.tcl \

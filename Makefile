@@ -21,11 +21,13 @@ all: eco eco1 grade
 
 include platform/platform.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include eco/grade.mk
 include tools/tools.mk
 include tools/eco1.mk
 include flow/flow.mk
 include flow/eco1.mk
+include flow/spares.mk
 include flow/grade.mk
 include flow/handoff.mk
 include tools/scan.mk

@@ -1213,3 +1213,124 @@ The main risks are as follows.
   then route around.
 * M6 stays at 23.5% with overflow at channel 2, so any extra buffering near
   the memory row can raise global-route overflow there.
+
+Spare cells (release 1.3)
+=========================
+
+After tape-out a functional change can be made in metal alone, and only
+with cells that the base layers already hold. Release 1.3 therefore lays
+spare cells into free sites of release 1.1's routed database and becomes
+the 850 MHz tape-out and hand-off database in place of release 1.1. No cell
+of release 1.1 moves and none is removed. The ports, pins, pin order,
+outline and feed points are release 1.1's, and so is the function. The
+spares are a scripted stage on release 1.1's database, as make rebuilds it,
+with a sign-off configuration of its own, ``injection_arbiter_spares``.
+The 1 GHz grade and releases 1.0 and 1.1 get no spares.
+
+Mix
+---
+
+Every cluster holds the same mix, listed below. A change in metal is made
+of small gates, so the mix covers every two-input function, the two
+complex gates that the read and enable paths of the configuration
+registers use most, a scan flip-flop and drive for longer wires. The kit's
+library has no 2:1 multiplexer, so an AO22 with a spare inverter on its
+select takes that part. AND2 is held three times, because gating a counter
+event or an enable is an AND with the inverted control, and a change of
+that kind draws on several at one place. Two inverters allow a multiplexer
+select and a true form of an inverted output in one cluster.
+
+==========  =======================  =====  ==========================================
+Kind        Cell                     Count  Use
+==========  =======================  =====  ==========================================
+flop        ``SDFHx1_ASAP7_75t_R``   1      the scan flip-flop that the floorplan swaps in
+mux         ``AO22x1_ASAP7_75t_R``   2      2:1 multiplexer with an inverter on the select
+and2        ``AND2x2_ASAP7_75t_R``   3      gating, decode
+or2         ``OR2x2_ASAP7_75t_R``    1      enables, read terms
+nand2       ``NAND2x1_ASAP7_75t_R``  1      decode
+nor2        ``NOR2x1_ASAP7_75t_R``   1      decode
+aoi22       ``AOI22x1_ASAP7_75t_R``  1      read multiplexer terms
+oai22       ``OAI22x1_ASAP7_75t_R``  1      enables
+xor2        ``XOR2x1_ASAP7_75t_R``   1      compare, parity
+inv_small   ``INVx1_ASAP7_75t_R``    2      select and polarity
+inv_large   ``INVx3_ASAP7_75t_R``    1      drive
+buf_small   ``BUFx2_ASAP7_75t_R``    1      hold, short nets
+buf_large   ``BUFx4_ASAP7_75t_R``    1      fanout and long nets
+tiehi       ``TIEHIx1_ASAP7_75t_R``  1      tie for inputs
+tielo       ``TIELOx1_ASAP7_75t_R``  1      tie for inputs
+==========  =======================  =====  ==========================================
+
+A cluster is 19 cells and 2.04 um\ :sup:`2`. Every spare is RVT, because
+a later swap to another threshold voltage would change a base layer. The
+mix is kept in ``flow/spare_mix.csv``, which the stage and the own check
+read.
+
+Grid
+----
+
+The clusters stand on two grids. A 12.5 um grid covers every 12.5 um tile
+that holds a register of the configuration access path (the select, index,
+acknowledge, read data and error registers and the slave's address, data,
+strobe, write and request registers), a status counter or its event
+register, or a grant valid register of the grant arbiter. These are the
+registers that a change of the register map or of the counters touches. A
+25 um grid covers the rest of the core. Each site is its tile's centre, or
+else the allowed point nearest to it, within the tile on the 12.5 um grid
+and within 6.25 um on the 25 um grid. A site keeps 2 um from the memories'
+halos, from the south pin channels between the two memories of a pair up
+to the memories' top edge, and from the core edge, where the ports stand.
+The stage legalizes each cluster into the free sites around its site, with
+every release 1.1 cell locked.
+
+The grids give 15 clusters at 12.5 um, around the counters
+(x = 80 to 145 um, y = 40 to 60 um), the notch's grant valid registers
+and the slave and read data registers east of the last memory pair
+(x = 155 to 170 um), and 16 clusters at 25 um. That is 589 cells, 1.3% of
+the block's 44,034 cells (fill and taps aside), and 63 um\ :sup:`2`. The
+plan's estimate of about 450 cells assumed fewer clusters. With the full
+mix on these grids the count is 589; a mix of one cell of each kind would
+give 465, but then a change that gates several events at one place would
+draw its AND2 gates from clusters 25 um and more apart (design review,
+E4).
+
+Ties and outputs
+----------------
+
+Each cluster's tie-low cell drives the inputs of its flip-flop,
+multiplexers, AND2, OR2 and XOR2 gates, and its tie-high cell those of the
+other gates, so that neither tie drives more than 24 pins. Every output is
+left open. An ECO disconnects a spare's inputs from its ties and joins
+them to the new logic.
+
+Spare flip-flops
+----------------
+
+The spare flip-flops' clock, data, scan input and scan enable pins are
+tied low in release 1.3. A flip-flop clocked from the nearest leaf would
+sit behind a clock gate near the configuration registers, where the
+leaves of the decode, response and counter gates run, or on ``aclk`` near
+the slave. A register on such a leaf misses writes or resets (design
+review, E2). An ECO that uses a spare flip-flop therefore joins its clock
+pin to the nearest leaf of the free-running ``clk`` tree, with a
+``clock_tree`` exception for it in its sign-off configuration, and its
+clock report gives that register's insertion delay against its
+neighbours.
+
+Tied clocks cost no clock power in release 1.3. Clocking the 31 spare
+flip-flops from ``clk`` leaves would add about 0.5 fF of pin and 1 fF of
+wire each, about 20 uW at 0.7 V and 850 MHz with their internal clock
+power, a small share of the block's power, but also 31 loads on leaves
+whose skew was balanced in release 1.1.
+
+Frozen table and targets
+------------------------
+
+The configuration ``injection_arbiter_spares`` compares the final layout
+with release 1.1's final DEF. It keeps the ports, pins, pin order, outline,
+placement, logic and clock tree, with the spares (``spare_*``) excepted.
+Its own targets are no release cell moved or removed and at most 589 cells
+added. Every own check of release 1.1 also runs on release 1.3, and an own
+check of the spares counts them by kind and cluster, checks their ties,
+open outputs and threshold voltage, and gives the distance from every
+configuration, counter and grant arbiter register to the nearest spare of
+each kind.

@@ -327,6 +327,7 @@ Address   Name                 Type  Reset       Release  Fields
 0x20C     ``E2E_RETRIES``      CNT   0           1.0      [15:0] scoring tries that found no end-to-end credit
 0x210     ``GRANTS``           CNT   0           1.1      [15:0] grants on both grant buses
 0x214     ``NONMIN_GRANTS``    CNT   0           1.1      [15:0] grants whose ``nonmin`` bit is set
+0x218     ``COUNTER_CONTROL``  RW    0           1.3.1    [0] ``FREEZE``: the six counters do not count
 ========  ===================  ====  ==========  =======  =============================================
 
 Counters saturate at 0xFFFF. When a write clears a counter in a cycle with
@@ -361,6 +362,44 @@ A pair of readings gives the non-minimal share only while ``GRANTS`` reads
 below 0xFFFF, which holds for at least 32,767 cycles (38.5 us) after a clear.
 Software reads ``NONMIN_GRANTS`` before ``GRANTS``, so that the pair never
 shows more non-minimal grants than grants.
+
+Counter control
+---------------
+
+``COUNTER_CONTROL`` (release 1.3.1) lets software read the six counters,
+0x200 to 0x214, as one consistent set: it sets ``FREEZE``, reads the
+counters, and clears ``FREEZE``. Releases 1.0, 1.1, 1.3 and the 1 GHz grade
+have no register at 0x218, and answer it with SLVERR.
+
+* ``FREEZE`` is bit 0. It is written only when ``s_axi_wstrb[0]`` is high; a
+  write with ``s_axi_wstrb[0]`` low leaves it unchanged and gets OKAY. Bits
+  31 to 1 read as zero and ignore writes. A read returns ``FREEZE`` with
+  OKAY.
+* The core makes the access at a ``clk`` edge A, the edge at which every
+  configuration register is written, one ``clk`` cycle before the ``aclk``
+  edge that raises ``s_axi_bvalid``. ``FREEZE`` holds the new value from A.
+* While ``FREEZE`` is 1 no counter takes an event: ``GRANTS`` and
+  ``NONMIN_GRANTS`` do not count the grants valid at the pins in the cycles
+  that end at edge A + 1 and later, and the four counters at 0x200 to 0x20C
+  do not count the events that their units raise in the cycles that end at
+  edge A + 1 and later. A counter that is still counting at edge A adds the
+  events of the cycle that ends at A as before; the four counters at 0x200
+  to 0x20C, which register their events once first, add those at edge A + 1,
+  which is their last addition. From edge A + 2 on, no counter changes until
+  it is cleared, reset or ``FREEZE`` is cleared.
+* Clearing ``FREEZE`` at edge A counts again from the cycle that ends at
+  edge A + 1: ``GRANTS`` and ``NONMIN_GRANTS`` add those grants at A + 1, and
+  the four counters at 0x200 to 0x20C add those events at edge A + 2.
+* Both take effect well within the 4 ``clk`` cycles that every configuration
+  write has, so a read that follows the write that sets ``FREEZE`` returns a
+  value that no later event changes.
+* Reads of the counters are unchanged. A saturated counter stays at 0xFFFF.
+* A write to a counter clears it under ``FREEZE`` as at any time, and it then
+  holds 0, whatever events its cycle had, until ``FREEZE`` is cleared.
+* A core reset clears ``FREEZE`` from the edge at which it takes effect, as it
+  clears every configuration register. The AXI reset leaves ``FREEZE`` as it
+  is; a write to ``COUNTER_CONTROL`` aborted by it either takes effect with
+  the data written or has none.
 
 A configuration write takes effect in the core within 4 ``clk`` cycles of its
 response. Requests already in the pipeline may be scored with the old or the

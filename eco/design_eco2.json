@@ -1,0 +1,89 @@
+{
+  "top": "injection_arbiter",
+  "files": [
+    "build/eco2/src/rtl/clock_gate.sv",
+    "build/eco2/src/rtl/reset_synchronizer.sv",
+    "build/eco2/src/rtl/sram_two_port.sv",
+    "build/eco2/src/rtl/config_registers.sv",
+    "build/eco2/src/rtl/axi_lite_slave.sv",
+    "build/eco2/src/rtl/vc_credit_manager.sv",
+    "build/eco2/src/rtl/grant_arbiter.sv",
+    "build/eco2/src/rtl/path_outstanding.sv",
+    "build/eco2/src/rtl/request_intake.sv",
+    "build/eco2/src/rtl/pair_picker.sv",
+    "build/eco2/src/rtl/load_table.sv",
+    "build/eco2/src/rtl/path_scorer.sv",
+    "build/eco2/src/rtl/destination_state.sv",
+    "build/eco2/src/rtl/injection_arbiter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.352,
+      "target_ns": 2.352
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "injection_arbiter_tb",
+    "files": [
+      "build/eco2/src/tb/reference_model.sv",
+      "build/eco2/src/tb/injection_arbiter_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordered_gaps,two_source_gaps",
+      "+test=credit_exhaustion,pool_resize,vc_fairness",
+      "+test=e2e_limit,incast,ack_bank_take,ack_stream,ack_forwarding",
+      "+test=resets,reset_edges,late_ack,counter_resets",
+      "+test=feedback_burst",
+      "+test=registers,counter_clear",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=counter_saturation"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco2/src/tb/reference_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_grants_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -25,6 +25,7 @@ include eco/eco2.mk
 include eco/grade.mk
 include tools/tools.mk
 include tools/eco1.mk
+include tools/eco2.mk
 include flow/flow.mk
 include flow/eco1.mk
 include flow/spares.mk

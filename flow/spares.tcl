@@ -198,7 +198,7 @@ set release_insts [$block getInsts]
 proc input_pins {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       lappend pins [$mterm getName]
     }
   }

@@ -29,6 +29,7 @@ include tools/eco2.mk
 include flow/flow.mk
 include flow/eco1.mk
 include flow/spares.mk
+include flow/eco2.mk
 include flow/grade.mk
 include flow/handoff.mk
 include tools/scan.mk

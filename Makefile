@@ -35,6 +35,7 @@ include flow/handoff.mk
 include tools/scan.mk
 include tools/bench.mk
 include scripts/targets.mk
+include scripts/eco_checks.mk
 include model/model.mk
 
 # -----------------------------------------------------------------------------

@@ -1334,3 +1334,150 @@ check of the spares counts them by kind and cluster, checks their ties,
 open outputs and threshold voltage, and gives the distance from every
 configuration, counter and grant arbiter register to the nearest spare of
 each kind.
+
+ECO 2: counter freeze (release 1.3.1)
+=====================================
+
+Release 1.3.1 adds ``COUNTER_CONTROL`` with its bit ``FREEZE`` (interface
+specification, section Counter control) to release 1.3 as a change in metal
+alone. The same cells stay in the same places, fill included: no cell is
+added, removed, moved, resized or given another threshold voltage. Spare
+cells take the new logic, and only wires and vias change, on M1 to M7. The
+RTL, bench and reference model changes are one patch on release 1.1's
+patched sources, which the build applies to a copy, and the ECO is a
+scripted stage on release 1.3's database with a sign-off configuration of
+its own, ``injection_arbiter_eco2``.
+
+Change
+------
+
+The patch adds one register, ``counter_freeze``, on the free-running
+``clk``. It is loaded under an enable, a write access with
+``s_axi_wstrb[0]`` high and the held configuration address equal to 0x218,
+and it is cleared by the core reset. The address is decoded combinationally
+from ``config_address``, which the slave holds from before the request
+until the acknowledge. A registered select bit like those of the other
+register kinds would need a second spare flip-flop behind the decode's clock
+gate, and a layout with one spare flip-flop could not match it (design
+review, E3). The release registers whose next state changes are listed
+below.
+
+=========================================  =====  =============================================
+Registers                                  Count  Change
+=========================================  =====  =============================================
+``counter_freeze`` (``FREEZE``)            1      new, a spare flip-flop
+``counter_events`` (counters 0 to 3)       6      D gated by ``FREEZE``; two bits are constant
+``grant_counter[1:0].value``               32     reset term also set by a clear under ``FREEZE``
+``grant_counter_gate`` (clock gate)        1      enable gated by ``FREEZE`` but for reset and clear
+``config_read_data[0]``                    1      ``FREEZE`` read at 0x218
+``config_error``                           1      no SLVERR at 0x218
+=========================================  =====  =============================================
+
+Cuts
+----
+
+No spare gate may sit on a counter's increment or saturation path, which
+for the grant counters closed in ECO 1 only after resizing and buffering
+that a change in metal cannot repeat (design review, E1). Each counter is
+therefore cut where its events or its clock enter, and what a clear loads
+is cut with it, so that a clear under ``FREEZE`` leaves 0.
+
+* Counters 0 to 3 register their events before the adders. Each event
+  register's D input takes an AND2 with ``FREEZE`` inverted, so under
+  ``FREEZE`` the registers hold no event, the counters' clock gates stay
+  closed, and a clear loads the zero that the event registers hold.
+* The grant counters count the grant buses' output registers directly, so
+  their events cannot be gated ahead of the adders. Their clock gate's
+  enable takes an AND2 that lets only a reset or a clear through under
+  ``FREEZE``. The core reset term of their next-state logic, which ECO 1
+  built as one active-low net, takes an AND2 that also drops it for a clear
+  under ``FREEZE``, so such a clear loads zero as a reset does.
+
+The worst slack of the paths through each cut pin in release 1.1's
+sign-off is given below, as ``make eco2-cut-slack`` reads it with sign-off's
+extraction, setup at SS and hold at FF. Every cut has at least 100 ps of
+setup slack, so a spare gate and up to 15 um of wire fit.
+
+==============================  ============================================  ==========  ========
+Counter                         Cut pin                                       Setup (ps)  Hold (ps)
+==============================  ============================================  ==========  ========
+``FEEDBACK_DROPS``              ``counter_events[0]`` D                       285.5       85.0
+``CREDIT_DISCARDS``             ``counter_events[2]``, ``[3]`` D              954.2       21.3
+``ACK_DISCARDS``                ``counter_events[4]`` D                       899.9       31.3
+``E2E_RETRIES``                 ``counter_events[6]``, ``[7]`` D              825.7       54.0
+``GRANTS``, ``NONMIN_GRANTS``   ``grant_counter_gate`` enable                 325.9       102.9
+``GRANTS``, ``NONMIN_GRANTS``   core reset term, 5 pins of ECO 1's gates      652.0       27.0
+==============================  ============================================  ==========  ========
+
+Bits 1 and 5 of ``counter_events`` are constant in release 1.1's netlist
+and need no gate. The read data bit 0 (132.2 ps) and the error flag
+(582.7 ps) take one gate each. The hold slacks grow with the added gate.
+
+Mapping onto spares
+-------------------
+
+The change is 37 gates: the decode of 0x218 in four levels, the enable and
+next-state logic of ``FREEZE``, its flip-flop and a buffer for the 10 loads
+of ``FREEZE`` at the counters, six event gates, four gates at the grant
+counters, and one gate each on the read data and the error flag. The ECO
+script names each gate with its function and its nets, and the release
+nets that it reads, with a check of their drivers. Each gate starts at the
+mean place of the release cells it connects to and settles between its
+neighbours, and then takes the nearest free spare of its kind. The gates at
+the cuts choose first. A NAND2 or NOR2 may also take an AOI22 or OAI22 with
+its inputs doubled, which computes the same function.
+
+The trial mapping (``make eco2-trial``, with no edit) was run on the
+release 1.3 placement before that release was frozen. It draws on 10
+clusters. The gates at the cuts lie 2 to 13 um from their spares, and the
+decode and the ``FREEZE`` logic 13 to 33 um, because the slave's address
+registers sit in the fourth pin channel, which holds no spares, and the
+nearest clusters lie east of the last memory pair. The distance budget that
+ECO 2's timing rests on is therefore 15 um at the cuts and 35 um elsewhere,
+and the spares' own check requires a spare of every kind within 35 um of
+every configuration, counter and grant arbiter register.
+
+The address arrives from an ``aclk`` register through the slave's
+multiplexer. A first decode in six levels left the ``FREEZE`` input 6.9 ps
+short at SS in the flow's extraction. The decode was rewritten in four
+levels, and the write strobe and both data terms of the ``FREEZE``
+multiplexer are formed ahead of it, so that only the select, one AND2 and
+the multiplexer follow the address.
+
+Clock and scan
+--------------
+
+The spare flip-flop that takes ``FREEZE`` joins the nearest leaf of the
+``clk`` tree that is reached from the port through buffers and inverters
+alone, so it never sits behind a clock gate (design review, E2). Its scan
+enable joins the nearest copy of ``scan_en``, and it is spliced into its
+chain after the nearest flop whose successor is also on ``clk``, so no
+lockup latch is needed. The chain file is rewritten with it (design review,
+E5). Hold on its scan input is checked at FF in the stage and in sign-off,
+and a spare buffer would be added there if it failed.
+
+Routing
+-------
+
+Only the nets whose pins changed lose their wires and are routed again,
+incrementally. The stage stops if any cell was added, removed, moved or
+resized.
+
+Frozen table and size
+---------------------
+
+The configuration ``injection_arbiter_eco2`` compares the final layout with
+release 1.3's final DEF. It keeps the base layers, ports, pins, pin order,
+outline and clock tree, with the ``FREEZE`` flip-flop excepted as the one
+new clock sink. The estimate of the size is below, with each limit of the
+sign-off configuration.
+
+==================================  ========  =======
+Item                                Estimate  Limit
+==================================  ========  =======
+Spare cells used                    37
+Release pins cut                    14
+Cells added, removed, moved         0         0
+Cells resized                       0         0
+Nets routed again                   80        160
+==================================  ========  =======

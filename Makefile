@@ -7,6 +7,8 @@ SHELL       := /bin/bash
 BUILD       := build
 SIGNOFF_CFG := signoff/injection_arbiter.toml
 ECO1_CFG    := signoff/injection_arbiter_eco1.toml
+SPARES_CFG  := signoff/injection_arbiter_spares.toml
+ECO2_CFG    := signoff/injection_arbiter_eco2.toml
 
 # Constraints, flow settings and grid of the releases. The 1 GHz grade runs
 # the same rules with its own.
@@ -16,8 +18,9 @@ FLOW_GRID       ?= flow/pdn.tcl
 FLOW_PLACE_GP_EXTRA ?=
 
 .PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check \
-        signoff-eco1 signoff-own-eco1 signoff-front-eco1 signoff-grade signoff-own-grade signoff-front-grade
-all: eco eco1 grade
+        signoff-eco1 signoff-own-eco1 signoff-front-eco1 signoff-grade signoff-own-grade signoff-front-grade \
+        signoff-spares signoff-own-spares signoff-eco2 signoff-own-eco2 signoff-front-eco2
+all: eco eco1 grade spares eco2
 
 include platform/platform.mk
 include eco/eco1.mk
@@ -71,23 +74,33 @@ reset-falls:
 signoff-front:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/front
 
-# Both releases and the 1 GHz grade: release 1.0, which must still pass
-# unchanged, ECO 1 (release 1.1) and the grade, each with every check of the
-# command and the project's own checks on its layout. The three sign-off runs
-# share the machine, four threads each. The command's verdict is OPEN while
+# Every level: release 1.0, which must still pass unchanged, ECO 1
+# (release 1.1), the 1 GHz grade, the spares (release 1.3) and ECO 2
+# (release 1.3.1), each with every check of the command, and then the
+# project's own checks on each layout. Three sign-off runs share the
+# machine at a time, five threads each. The command's verdict is OPEN while
 # every miss stands in tb/pending or signoff/pending.
-signoff: eco eco1-sources eco1 grade
+SIGNOFF_RUNS    := $(SIGNOFF_CFG):full $(ECO1_CFG):eco1_full $(GRADE_CFG):grade_full \
+                   $(SPARES_CFG):spares_full $(ECO2_CFG):eco2_full
+SIGNOFF_JOBS    := 3
+SIGNOFF_THREADS := 5
+
+signoff: eco eco1-sources eco1 grade spares eco2-sources eco2
+	@rm -f $(BUILD)/signoff_status.txt
+	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN bash -c \
+	  'config=$${0%%:*}; out=$${0#*:}; \
+	   signoff run $$config -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$out > $(BUILD)/signoff_$$out.log 2>&1; \
+	   echo "$$config $$?" >> $(BUILD)/signoff_status.txt' RUN
 	@failed=""; \
-	signoff run $(SIGNOFF_CFG) -j 4 --out $(BUILD)/signoff/full > $(BUILD)/signoff_full.log 2>&1 & release=$$!; \
-	signoff run $(ECO1_CFG) -j 4 --out $(BUILD)/signoff/eco1_full > $(BUILD)/signoff_eco1_full.log 2>&1 & eco=$$!; \
-	signoff run $(GRADE_CFG) -j 4 --out $(BUILD)/signoff/grade_full > $(BUILD)/signoff_grade_full.log 2>&1 & grade=$$!; \
-	wait $$release || failed="$$failed $(SIGNOFF_CFG)"; \
-	wait $$eco || failed="$$failed $(ECO1_CFG)"; \
-	wait $$grade || failed="$$failed $(GRADE_CFG)"; \
-	tail -n 3 $(BUILD)/signoff_full.log $(BUILD)/signoff_eco1_full.log $(BUILD)/signoff_grade_full.log; \
+	for run in $(SIGNOFF_RUNS); do \
+	  tail -n 3 $(BUILD)/signoff_$${run#*:}.log; \
+	  grep -qx "$${run%%:*} 0" $(BUILD)/signoff_status.txt || failed="$$failed $${run%%:*}"; \
+	done; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
 	$(MAKE) --no-print-directory signoff-own-eco1 || failed="$$failed signoff-own-eco1"; \
 	$(MAKE) --no-print-directory signoff-own-grade || failed="$$failed signoff-own-grade"; \
+	$(MAKE) --no-print-directory signoff-own-spares || failed="$$failed signoff-own-spares"; \
+	$(MAKE) --no-print-directory signoff-own-eco2 || failed="$$failed signoff-own-eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no check failed outside the pending lists, and every own check passed; the verdicts are above"
 
@@ -146,6 +159,60 @@ signoff-own-eco1: eco1
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own-eco1: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own-eco1: every own check passed"
+
+# The same checks on release 1.3's layout, with the check of the spares
+OWN_CHECKS_SPARES := "scan-shift SCAN_NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_CHAINS=$(SPARES_RESULTS)/scan_chains.csv SCAN_SHIFT_DIR=$(BUILD)/scan_shift_spares" \
+                     "scan-coverage SCAN_NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_CHAINS=$(SPARES_RESULTS)/scan_chains.csv" \
+                     "xcheck-eco1" \
+                     "check-floorplan PLACED_DEF=$(SPARES_RESULTS)/6_0_spares_unfilled.def" \
+                     "check-targets TARGETS_DEF=$(SPARES_DEF)" \
+                     "check-gds-layers LAYERS_GDS=$(SPARES_RESULTS)/6_final.gds" \
+                     "report-clock-trees ROUTED_DEF=$(SPARES_DEF) ROUTED_SPEF=$(SPARES_RESULTS)/6_final.spef" \
+                     "check-spares" \
+                     "handoff-check HANDOFF_RELEASE=1.3" \
+                     "power-sources-check"
+
+signoff-own-spares: spares
+	@failed=""; \
+	for check in $(OWN_CHECKS_SPARES); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own-spares: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own-spares: every own check passed"
+
+# The same checks on ECO 2's layout, the spares that it left, and the base
+# layers, which must be release 1.3's
+OWN_CHECKS_ECO2 := "scan-shift SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_CHAINS=$(ECO2_RESULTS)/scan_chains.csv SCAN_SHIFT_DIR=$(BUILD)/scan_shift_eco2" \
+                   "scan-coverage SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_CHAINS=$(ECO2_RESULTS)/scan_chains.csv" \
+                   "xcheck-eco2" \
+                   "check-floorplan PLACED_DEF=$(ECO2_RESULTS)/6_0_eco2_unfilled.def" \
+                   "check-targets TARGETS_DEF=$(ECO2_DEF)" \
+                   "check-gds-layers LAYERS_GDS=$(ECO2_RESULTS)/6_final.gds" \
+                   "report-clock-trees ROUTED_DEF=$(ECO2_DEF) ROUTED_SPEF=$(ECO2_RESULTS)/6_final.spef" \
+                   "check-spares SPARES_DEF=$(ECO2_DEF) SPARES_USED=$(ECO2_RESULTS)/6_0_eco2.csv" \
+                   "check-base-layers" \
+                   "handoff-check HANDOFF_RELEASE=1.3.1" \
+                   "power-sources-check"
+
+signoff-own-eco2: eco2
+	@failed=""; \
+	for check in $(OWN_CHECKS_ECO2); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own-eco2: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own-eco2: every own check passed"
+
+# Release 1.3 and ECO 2 alone
+signoff-spares: eco1-sources spares
+	signoff run $(SPARES_CFG) -j 4 --out $(BUILD)/signoff/spares_full
+	$(MAKE) signoff-own-spares
+
+signoff-eco2: eco2-sources eco2
+	signoff run $(ECO2_CFG) -j 4 --out $(BUILD)/signoff/eco2_full
+	$(MAKE) signoff-own-eco2
+
+signoff-front-eco2: eco2-sources
+	signoff run $(ECO2_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/eco2_front
 
 # The same checks on the grade's layout, run with the grade's settings:
 # scan shift through every chain, floorplan settings, the remaining targets,

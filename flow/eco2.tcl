@@ -800,6 +800,10 @@ set_mode func
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
+# The floorplan check counts placed area, so it reads a copy without fill.
+remove_fillers
+write_def $::env(RESULTS_DIR)/6_0_eco2_unfilled.def
+
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------

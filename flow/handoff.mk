@@ -8,10 +8,10 @@
 
 # Each release is written from its own routed database, with its own
 # constraints, into its own folder. The newest is the default, and
-# HANDOFF_RELEASE=1.0, 1.1 or 1.2 builds and checks the views of that release
-# as they were handed off.
-HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1
-HANDOFF_RELEASE         := 1.2.1
+# HANDOFF_RELEASE names an older one to build and check its views as they
+# were handed off.
+HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1 1.3 1.3.1
+HANDOFF_RELEASE         := 1.3.1
 
 HANDOFF_SOURCE_1.0      := $(ECO_RESULTS)/6_final
 HANDOFF_RTL_1.0         := rtl/$(DESIGN_TOP).sv
@@ -48,6 +48,25 @@ HANDOFF_PIN_ORDER_1.2.1   := $(HANDOFF_PIN_ORDER_1.2)
 HANDOFF_DIR_1.2.1         := build/handoff_1.2.1
 HANDOFF_PREVIOUS_1.2.1    := 1.2
 HANDOFF_SAME_1.2.1        := yes
+
+# Release 1.3, release 1.1 with spare cells, whose pins and obstructions
+# must be release 1.1's
+HANDOFF_SOURCE_1.3      := $(SPARES_RESULTS)/6_final
+HANDOFF_RTL_1.3         := $(HANDOFF_RTL_1.1)
+HANDOFF_CONFIG_1.3      := signoff/injection_arbiter_spares.toml
+HANDOFF_CONSTRAINTS_1.3 := constraints
+HANDOFF_PIN_ORDER_1.3   := $(FLOW_RESULTS)/pin_order.csv
+HANDOFF_DIR_1.3         := build/handoff_1.3
+HANDOFF_PREVIOUS_1.3    := 1.1
+
+# Release 1.3.1, ECO 2 in metal on release 1.3
+HANDOFF_SOURCE_1.3.1      := $(ECO2_RESULTS)/6_final
+HANDOFF_RTL_1.3.1         := $(ECO2_SRC)/rtl/$(DESIGN_TOP).sv
+HANDOFF_CONFIG_1.3.1      := signoff/injection_arbiter_eco2.toml
+HANDOFF_CONSTRAINTS_1.3.1 := constraints
+HANDOFF_PIN_ORDER_1.3.1   := $(FLOW_RESULTS)/pin_order.csv
+HANDOFF_DIR_1.3.1         := build/handoff_1.3.1
+HANDOFF_PREVIOUS_1.3.1    := 1.3
 
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not one of $(HANDOFF_RELEASES))

@@ -21,6 +21,11 @@ SPARES_DENSE_PITCH  := 12.5
 SPARES_KEEP_OUT     := 2.0
 SPARES_SEARCH_STEP  := 0.5
 
+# The scan enable buffer of the grant counters met its slew limit by 0.3 ps
+# in release 1.1, and the wires of the spares beside it took that margin.
+# A change in metal could not size it later.
+SPARES_SIZE_UP      := rebuffer2988 BUFx5_ASAP7_75t_R
+
 SPARES_FILES := flow/spares.mk flow/spares.tcl $(SPARES_MIX) scripts/eco_picture.py flow/config.mk tools/tools.mk \
                 flow/global_route_layers.tcl
 
@@ -39,7 +44,8 @@ $(FLOW_STAMPS)/spares.done: $(FLOW_STAMPS)/eco1.done $(FLOW_STAMPS)/spares.input
 	cp $(ECO1_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_route.sdc
 	$(SPARES_MAKE) run RUN_SCRIPT=$(abspath flow/spares.tcl) RUN_LOG_NAME_STEM=6_0_spares \
 	  SPARES_SOURCE=$(abspath $(ECO1_RESULTS)) SPARES_MIX=$(abspath $(SPARES_MIX)) \
-	  SPARES_DENSE_PITCH=$(SPARES_DENSE_PITCH) SPARES_KEEP_OUT=$(SPARES_KEEP_OUT) SPARES_SEARCH_STEP=$(SPARES_SEARCH_STEP)
+	  SPARES_DENSE_PITCH=$(SPARES_DENSE_PITCH) SPARES_KEEP_OUT=$(SPARES_KEEP_OUT) SPARES_SEARCH_STEP=$(SPARES_SEARCH_STEP) \
+	  SPARES_SIZE_UP="$(SPARES_SIZE_UP)"
 	cp $(ECO1_RESULTS)/scan_chains.csv $(SPARES_RESULTS)/scan_chains.csv
 	$(SPARES_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(SPARES_DEF) \

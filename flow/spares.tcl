@@ -195,6 +195,17 @@ global_route -start_incremental
 
 set release_insts [$block getInsts]
 
+# Release buffers sized up in place, into sites that the fill held
+foreach {name master} $::env(SPARES_SIZE_UP) {
+  set inst [$block findInst $name]
+  set library_cell [$db findMaster $master]
+  if {$inst eq "NULL" || $library_cell eq "NULL"} {
+    error "cannot size $name up to $master"
+  }
+  puts "Spares: $name sized up from [[$inst getMaster] getName] to $master"
+  $inst swapMaster $library_cell
+}
+
 proc input_pins {master} {
   set pins {}
   foreach mterm [$master getMTerms] {

@@ -195,7 +195,7 @@ def check_contents(components, mix, clusters, fail):
     return spares, counts
 
 
-def check_wiring(spares, components, nets, pins, fail):
+def check_wiring(spares, components, nets, pins, used, fail):
     where = {}
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -228,7 +228,7 @@ def check_wiring(spares, components, nets, pins, fail):
         if master not in pins:
             fail("LEF", f"{name}: {master} is in no LEF")
             continue
-        if master.startswith("TIE"):
+        if master.startswith("TIE") or name in used:
             continue
         for pin, pin_direction in sorted(pins[master].items()):
             net = where.get((name, pin))
@@ -294,7 +294,10 @@ def check_distances(components, spares, mix, units, budget, table_path, fail):
                                 [f"{row['distances'][kind]:.3f}" for kind in kinds])
 
     print()
-    print(f"Distance from each register to the nearest spare (um), budget {budget:.3f} um")
+    if budget is None:
+        print("Distance from each register to the nearest free spare (um), with no budget")
+    else:
+        print(f"Distance from each register to the nearest spare (um), budget {budget:.3f} um")
     print(f"  {'group':<18} {'registers':>9}  {'kind':<11} {'median':>8} {'p90':>8} {'max':>8}  over")
     for group in GROUPS:
         members = [row for row in rows if row["group"] == group]
@@ -303,7 +306,7 @@ def check_distances(components, spares, mix, units, budget, table_path, fail):
             continue
         for kind in kinds:
             values = [row["distances"][kind] for row in members]
-            over = [row for row in members if row["distances"][kind] > budget]
+            over = [row for row in members if budget is not None and row["distances"][kind] > budget]
             print(f"  {group:<18} {len(members):>9}  {kind:<11} {statistics.median(values):>8.2f} "
                   f"{percentile(values, 0.9):>8.2f} {max(values):>8.2f}  {len(over)}")
             if over:
@@ -341,9 +344,13 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--mix", required=True)
     parser.add_argument("--clusters", required=True)
-    parser.add_argument("--max-distance", type=float, required=True, metavar="UM")
+    parser.add_argument("--max-distance", type=float, metavar="UM",
+                        help="budget; without --used it must be given")
     parser.add_argument("--distances", help="CSV of each register's distance to each kind")
+    parser.add_argument("--used", help="CSV of an ECO's gates, whose column spare names the spares it took")
     arguments = parser.parse_args()
+    if arguments.max_distance is None and not arguments.used:
+        parser.error("--max-distance is required unless --used is given")
 
     try:
         mix = read_mix(arguments.mix)
@@ -360,10 +367,28 @@ def main():
 
     fail = Failures()
     spares, counts = check_contents(components, mix, clusters, fail)
-    check_wiring(spares, components, nets, pins, fail)
+
+    # Spares that an ECO took are wired into the design and are no longer
+    # held to the ties, the open outputs or the distance budget.
+    used = set()
+    if arguments.used:
+        try:
+            with open(arguments.used, newline="") as stream:
+                reader = csv.DictReader(stream)
+                if "spare" not in (reader.fieldnames or []):
+                    stop(f"{arguments.used}: no column spare")
+                used = {row["spare"] for row in reader}
+        except OSError as error:
+            stop(str(error))
+        for name in sorted(used - set(spares)):
+            fail("used", f"{name} is not a spare of this layout")
+        print(f"spares: {len(used)} spares used by the ECO in {arguments.used}")
+
+    check_wiring(spares, components, nets, pins, used, fail)
     print()
     print_tables(clusters, counts, mix)
-    check_distances(components, spares, mix, units, arguments.max_distance, arguments.distances, fail)
+    free = {name: spare for name, spare in spares.items() if name not in used}
+    check_distances(components, free, mix, units, arguments.max_distance, arguments.distances, fail)
 
     print()
     if fail.count:

@@ -15,6 +15,10 @@ CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 
 # ECO 2's trial mapping took spares up to 33 um from its gates, so every
 # register of these groups must have a spare of every kind within 35 um.
+# After an ECO, SPARES_USED names its mapping: the spares it took are held
+# to nothing, and the distances to the others are printed with no budget,
+# since an ECO takes the nearest spares by design.
+SPARES_USED         ?=
 SPARES_FOLDER       ?= $(FLOW_WORK)/results/asap7_m7/injection_arbiter/spares
 SPARES_DEF          ?= $(SPARES_FOLDER)/6_final.def
 SPARES_CLUSTERS     ?= $(SPARES_FOLDER)/spare_clusters.csv
@@ -27,7 +31,8 @@ SPARES_CHECK = $(PYTHON) scripts/check_spares.py $(addprefix --lef ,$(CELL_LEFS)
 check-spares:
 	@test -n "$(SPARES_MAX_DISTANCE)" || { echo "check-spares: give SPARES_MAX_DISTANCE, the budget in um"; exit 1; }
 	@mkdir -p $(ECO_CHECKS_DIR)
-	$(SPARES_CHECK) --def $(SPARES_DEF) --clusters $(SPARES_CLUSTERS) --max-distance $(SPARES_MAX_DISTANCE) \
+	$(SPARES_CHECK) --def $(SPARES_DEF) --clusters $(SPARES_CLUSTERS) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED),--max-distance $(SPARES_MAX_DISTANCE)) \
 	  --distances $(ECO_CHECKS_DIR)/spare_distances.csv
 
 # Synthetic clusters on release 1.1's routed DEF. The clean case must pass

@@ -57,13 +57,13 @@
       "+test=ordered_gaps,two_source_gaps",
       "+test=credit_exhaustion,pool_resize,vc_fairness",
       "+test=e2e_limit,incast,ack_bank_take,ack_stream,ack_forwarding",
-      "+test=resets,reset_edges,late_ack,counter_resets",
+      "+test=resets,reset_edges,late_ack,counter_resets,freeze_resets",
       "+test=feedback_burst",
-      "+test=registers,counter_clear",
+      "+test=registers,counter_clear,counter_control,freeze_counters,freeze_edges,freeze_clear",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=counter_saturation"
+      "+test=counter_saturation,freeze_saturation"
     ]
   },
   "spec": "doc/specification.rst",

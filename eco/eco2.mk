@@ -56,3 +56,11 @@ ECO2_BENCH_OUT := $(ECO2_DIR)/bench
 
 eco2-bench: eco2-sources
 	DESIGN_JSON=$(ECO2_DESIGN) BENCH_OUT=$(ECO2_BENCH_OUT) bash tests/run_bench.sh
+
+# The patched bench must fail on a counter or FREEZE check when a clear
+# under FREEZE loads its cycle's grants, when FREEZE stops only the grant
+# counters, and when FREEZE is written without its strobe.
+.PHONY: eco2-bench-fault
+
+eco2-bench-fault: eco2-sources
+	bash tests/eco2_bench_fault.sh

@@ -24,7 +24,7 @@ eco2-trial: $(FLOW_STAMPS)/spares.done
 	  RESULTS_DIR=$(abspath $(ECO2_TRIAL_DIR)) REPORTS_DIR=$(abspath $(ECO2_TRIAL_DIR))
 	@cat $(ECO2_TRIAL_DIR)/6_0_eco2_trial.rpt
 
-ECO2_FILES := flow/eco2.mk flow/eco2.tcl scripts/eco_picture.py flow/config.mk tools/tools.mk \
+ECO2_FILES := flow/eco2.mk flow/eco2.tcl scripts/spare_map.py flow/config.mk tools/tools.mk \
               flow/global_route_layers.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: eco2
@@ -47,6 +47,8 @@ $(FLOW_STAMPS)/eco2.done: $(FLOW_STAMPS)/spares.done $(FLOW_STAMPS)/eco2.inputs
 	$(ECO2_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(ECO2_DEF) \
 	  IMAGE_FILE=$(FLOW_WORK)/injection_arbiter_eco2.png $(OPENROAD) -no_init -exit flow/save_image.tcl
+	$(PYTHON_EXE) scripts/spare_map.py --def $(ECO2_DEF) --used $(ECO2_RESULTS)/6_0_eco2.csv --nets '^eco2_net_' \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --out $(FLOW_WORK)/injection_arbiter_eco2_map.png
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -26,7 +26,7 @@ SPARES_SEARCH_STEP  := 0.5
 # A change in metal could not size it later.
 SPARES_SIZE_UP      := rebuffer2988 BUFx5_ASAP7_75t_R
 
-SPARES_FILES := flow/spares.mk flow/spares.tcl $(SPARES_MIX) scripts/eco_picture.py flow/config.mk tools/tools.mk \
+SPARES_FILES := flow/spares.mk flow/spares.tcl $(SPARES_MIX) scripts/spare_map.py flow/config.mk tools/tools.mk \
                 flow/global_route_layers.tcl
 
 .PHONY: spares
@@ -50,6 +50,6 @@ $(FLOW_STAMPS)/spares.done: $(FLOW_STAMPS)/eco1.done $(FLOW_STAMPS)/spares.input
 	$(SPARES_MAKE) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_LEFS)" IMAGE_DEF=$(SPARES_DEF) \
 	  IMAGE_FILE=$(SPARES_IMAGE) $(OPENROAD) -no_init -exit flow/save_image.tcl
-	$(PYTHON_EXE) scripts/eco_picture.py --def $(SPARES_DEF) --start $(ECO1_DEF) \
-	  --lef $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS)) --out $(SPARES_MAP)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(SPARES_DEF) \
+	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --out $(SPARES_MAP)
 	touch $@

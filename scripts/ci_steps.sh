@@ -29,11 +29,49 @@ step() {
   fi
 }
 
+# A step in the background, with its own log and result file, collected by
+# finish_background at the end
+background_names=()
+background() {
+  local name=$1
+  shift
+  echo "=== $name (in the background): $*"
+  ( start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+      echo "passed $((SECONDS - start))" > "build/ci/$name.result"
+    else
+      echo "FAILED $((SECONDS - start))" > "build/ci/$name.result"
+    fi ) &
+  background_names+=("$name")
+}
+
+finish_background() {
+  wait
+  local name result seconds
+  for name in "${background_names[@]}"; do
+    read -r result seconds < "build/ci/$name.result" || result=FAILED
+    if [ "$result" = passed ]; then
+      passed=$((passed + 1))
+      echo "--- $name passed in $seconds s"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      tail -40 "build/ci/$name.log"
+      echo "--- $name FAILED (log build/ci/$name.log)"
+    fi
+  done
+}
+
 # Sign-off of the lock, design description, bench, coverage and mutants
 step front signoff run signoff/injection_arbiter.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_front
 
-# ECO 1: the patched design description and bench, against the same lock
-step eco1-front bash -c "make eco1-sources && signoff run signoff/injection_arbiter_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_front"
+# ECO 1 and ECO 2: the patched design descriptions and benches, and the
+# spares' level on ECO 1's sources, against the same lock. They run beside
+# the flow steps below, because their benches take minutes to build.
+make eco1-sources eco2-sources > build/ci/patch-sources.log 2>&1 || { cat build/ci/patch-sources.log; exit 1; }
+background eco1-front signoff run signoff/injection_arbiter_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_front
+background spares-front signoff run signoff/injection_arbiter_spares.toml --only lock,design,bench --out build/signoff/ci_spares_front
+background eco2-front signoff run signoff/injection_arbiter_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2_front
 
 # Stack script and the project's own checks on bad inputs
 step stack make check-stack
@@ -64,6 +102,8 @@ step grade-global-place make grade-place-gp
 step grade-floorplan make grade-check-floorplan-gp
 step grade-equivalence make grade-equivalence
 step grade-early make grade-early
+
+finish_background
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

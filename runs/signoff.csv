@@ -50,3 +50,20 @@ injection_arbiter_eco1,setup_slack_ns,0.044031
 injection_arbiter_eco1,synth_cells,38258
 injection_arbiter_eco1,timed_endpoints,33516
 injection_arbiter_eco1,wire_length_um,307199
+injection_arbiter_spares,bench_grants_per_cycle,1.913
+injection_arbiter_spares,bench_request_to_grant_cycles,9
+injection_arbiter_spares,bench_steady_end_ns,3361
+injection_arbiter_spares,bench_steady_start_ns,538.6
+injection_arbiter_spares,cell_area_um2,6629.47
+injection_arbiter_spares,core_area_um2,19571
+injection_arbiter_spares,die_area_um2,20197.4
+injection_arbiter_spares,excepted_endpoints,8
+injection_arbiter_spares,exceptions,8
+injection_arbiter_spares,hold_slack_ns,0.014063
+injection_arbiter_spares,max_delays_ns,1.176
+injection_arbiter_spares,period_ns,1.176
+injection_arbiter_spares,power_mw,60.8475
+injection_arbiter_spares,setup_slack_ns,0.044032
+injection_arbiter_spares,synth_cells,38258
+injection_arbiter_spares,timed_endpoints,33516
+injection_arbiter_spares,wire_length_um,307565

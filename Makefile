@@ -187,6 +187,7 @@ OWN_CHECKS_ECO2 := "scan-shift SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_CHAIN
                    "check-targets TARGETS_DEF=$(ECO2_DEF)" \
                    "check-gds-layers LAYERS_GDS=$(ECO2_RESULTS)/6_final.gds" \
                    "report-clock-trees ROUTED_DEF=$(ECO2_DEF) ROUTED_SPEF=$(ECO2_RESULTS)/6_final.spef" \
+                   "eco2-clock" \
                    "check-spares SPARES_DEF=$(ECO2_DEF) SPARES_USED=$(ECO2_RESULTS)/6_0_eco2.csv" \
                    "check-base-layers" \
                    "handoff-check HANDOFF_RELEASE=1.3.1" \

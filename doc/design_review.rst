@@ -40,7 +40,10 @@ who worked the port budgets, the feed points on the proposed straps, the
 track shares, the power and IR arithmetic, the budget table, the SLVT
 share, the port window and the frozen table through it. Row G11 was found
 by the grade's first sign-off run and closed by run 18, the release run of
-release 1.2.1, which signed the grade off.
+release 1.2.1, which signed the grade off. Rows E1 to E5 come from the
+review of the plan for spare cells and a metal-only ECO (the architecture
+plan, section 11) and were taken into the specification's sections Spare
+cells and ECO 2 before release 1.3 was frozen.
 
 Findings
 ========
@@ -606,6 +609,85 @@ this table was last updated at.
        compared line for line and fall for fall with release 1.2's bench
        (``make reset-falls``); ``make bench-reset-edge-fault`` at 0.03 ns.
      - passes, run 18
+
+   * - E1
+     - Gating each counter's events at their source puts a spare gate on
+       ``grant0_valid`` and ``grant1_valid`` ahead of the population count
+       and the 16-bit increment, a path that closed in ECO 1 at +55.5 ps
+       only after resizing and buffering that a change in metal cannot
+       repeat. Gating only the clock-gate enables leaves a counter at 1 or 2
+       after a clear under ``FREEZE`` in a cycle with events.
+     - high
+     - Each counter is cut where its events or its clock enter, with the
+       path's slack in release 1.1's sign-off given beforehand: the event
+       registers' D inputs of counters 0 to 3, the grant counters' clock-gate
+       enable, and the grant counters' reset term, which a clear under
+       ``FREEZE`` also sets, so that it loads zero (the specification,
+       section ECO 2, Cuts). No spare gate sits on an increment or
+       saturation path.
+     - Setup and hold of ECO 2 at SS and FF in its sign-off, with the cut
+       pins' slack before and after (``make eco2-cut-slack``); the bench
+       tests ``freeze_clear`` and ``freeze_saturation``.
+     - planned, run 20
+   * - E2
+     - A spare flip-flop clocked in advance from the nearest leaf near the
+       configuration registers sits behind a clock gate: on the decode's
+       gated clock ``FREEZE`` never captures a write, on the response's it
+       misses the core reset, and on ``aclk`` it misses the one-cycle access
+       and needs a lockup latch in its chain.
+     - high
+     - The spare flip-flops' clocks are tied in release 1.3. ECO 2 joins the
+       one it uses to the nearest leaf reached from the ``clk`` port through
+       buffers and inverters alone, with a ``clock_tree`` exception for it,
+       and the clock report gives its insertion delay (the specification,
+       section Spare cells, Spare flip-flops).
+     - The bench tests ``counter_control`` and ``freeze_resets`` on the
+       patched RTL and in sign-off's netlist runs; ``make
+       report-clock-trees`` on ECO 2's layout.
+     - planned, run 20
+   * - E3
+     - Written like ECO 1, the patch adds a select bit registered on the
+       decode's gated clock, which a layout with one spare flip-flop and a
+       combinational decode cannot match, so the equivalence check cannot
+       prove ``FREEZE`` or the error flag's next state.
+     - high
+     - The patch decodes 0x218 combinationally from the held configuration
+       address and loads ``FREEZE`` under an enable: one new register on
+       the free-running ``clk``.
+     - Sign-off's equivalence and RTL checks on ``injection_arbiter_eco2``.
+     - planned, run 20
+   * - E4
+     - A mix of 21 cells a cluster without AND2 or OR2 on a 25 um grid makes
+       the 35 to 45 gates of ECO 2 draw on five or six clusters 40 to
+       60 um away, about twice the timing risk that the plan stated.
+     - high
+     - The mix holds three AND2, an OR2, three inverters and two
+       multiplexers among its 19 cells, and a 12.5 um grid covers the
+       configuration access path, the counters and the grant valid
+       registers. A trial mapping of ECO 2 onto release 1.3's placement,
+       before that release was frozen, took 10 clusters, with the cut gates
+       2 to 13 um and the rest at most 33 um from their spares, which set
+       the 35 um budget of the spares' check (the specification, section
+       ECO 2, Mapping onto spares).
+     - ``make eco2-trial`` and ``make check-spares`` on release 1.3; ECO 2's
+       timing in its sign-off.
+     - planned, runs 19 and 20
+   * - E5
+     - Joined to a chain only by its scan input and the next flop's,
+       ``FREEZE`` keeps the scan enable that release 1.3 tied low, so in
+       shift it captures D and breaks the chain. Left off every chain,
+       every check still passes: equivalence holds ``scan_en`` at 0, the
+       scan shift simulation checks only the chain file's flops, and the
+       chains stay within 10%.
+     - high
+     - ``FREEZE`` takes ``scan_en`` from the nearest copy and is spliced
+       after a ``clk`` neighbour, and the chain file is rewritten. The
+       project's scan coverage check fails on any flip-flop with a loaded
+       output that is on no chain, with unused spares exempt.
+     - ``make scan-shift`` and ``make scan-coverage`` on ECO 2's layout;
+       ``make scan-coverage-fault``, a netlist with one loaded flop taken
+       off its chain.
+     - planned, run 20
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

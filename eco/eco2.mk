@@ -57,9 +57,10 @@ ECO2_BENCH_OUT := $(ECO2_DIR)/bench
 eco2-bench: eco2-sources
 	DESIGN_JSON=$(ECO2_DESIGN) BENCH_OUT=$(ECO2_BENCH_OUT) bash tests/run_bench.sh
 
-# The patched bench must fail on a counter or FREEZE check when a clear
-# under FREEZE loads its cycle's grants, when FREEZE stops only the grant
-# counters, and when FREEZE is written without its strobe.
+# The patched bench must fail on a counter or FREEZE check on each mutant
+# of the patch: a clear under FREEZE that loads its cycle's grants, FREEZE
+# that stops only the grant counters, FREEZE written without its strobe or
+# kept through a core reset, FREEZE read back inverted, and SLVERR at 0x218.
 .PHONY: eco2-bench-fault
 
 eco2-bench-fault: eco2-sources

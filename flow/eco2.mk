@@ -50,33 +50,3 @@ $(FLOW_STAMPS)/eco2.done: $(FLOW_STAMPS)/spares.done $(FLOW_STAMPS)/eco2.inputs
 	$(PYTHON_EXE) scripts/spare_map.py --def $(ECO2_DEF) --used $(ECO2_RESULTS)/6_0_eco2.csv --nets '^eco2_net_' \
 	  $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))) --out $(FLOW_WORK)/injection_arbiter_eco2_map.png
 	touch $@
-
-# -----------------------------------------------------------------------------
-# Slack at the cut pins, release 1.1 and release 1.3.1
-# -----------------------------------------------------------------------------
-
-# Each layout is extracted as sign-off extracts it and timed at SS for setup
-# and FF for hold, through the pins that ECO 2 cuts.
-CUT_SLACK_DIR := $(BUILD)/eco2_cut_slack
-
-.PHONY: eco2-cut-slack
-
-eco2-cut-slack: $(FLOW_STAMPS)/eco2.done
-	rm -rf $(CUT_SLACK_DIR)
-	mkdir -p $(CUT_SLACK_DIR)
-	for release in 1.1:$(ECO1_RESULTS) 1.3.1:$(ECO2_RESULTS); do \
-	  tag=$${release%%:*}; folder=$${release#*:}; \
-	  EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$$folder/6_final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    EXTRACT_SPEF=$(CUT_SLACK_DIR)/$$tag.spef \
-	    $(OPENROAD) -no_splash -no_init -threads $(TOOL_THREADS) -exit scripts/signoff_extraction.tcl \
-	    > $(CUT_SLACK_DIR)/$$tag.extraction.log 2>&1 || exit 1; \
-	  for corner in SS FF; do \
-	    libs="$(HANDOFF_LIBS_ss)"; [ $$corner = FF ] && libs="$(HANDOFF_LIBS_ff)"; \
-	    TIMING_LIBS="$$libs" TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_DEF=$$folder/6_final.def \
-	      TIMING_SPEF=$(CUT_SLACK_DIR)/$$tag.spef TIMING_SDC=constraints/func.sdc TIMING_CORNER=$$corner \
-	      TIMING_TAG=$$tag TIMING_PINS=flow/eco2_cut_pins.txt TIMING_TABLE=$(CUT_SLACK_DIR)/table.txt \
-	      $(OPENROAD) -no_splash -no_init -exit scripts/cut_slack.tcl > $(CUT_SLACK_DIR)/$$tag.$$corner.log 2>&1 || \
-	      { tail -5 $(CUT_SLACK_DIR)/$$tag.$$corner.log; exit 1; }; \
-	  done; \
-	done
-	cat $(CUT_SLACK_DIR)/table.txt

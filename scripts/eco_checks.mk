@@ -99,3 +99,63 @@ scan-coverage-fault:
 	@grep -F "FAIL  $$(cat $(SCAN_COVERAGE_DIR)/off_chain.name): " $(TARGETS_DIR)/fault_scan_off_chain.log || \
 	  { echo "$@: the check failed, but not on $$(cat $(SCAN_COVERAGE_DIR)/off_chain.name)"; exit 1; }
 	@echo "$@: the case failed as it must"
+
+# -----------------------------------------------------------------------------
+# Slack at the cut pins, release 1.1 and release 1.3.1
+# -----------------------------------------------------------------------------
+
+# Each layout is extracted as sign-off extracts it and timed at SS for setup
+# and FF for hold, through the pins that ECO 2 cuts.
+CUT_SLACK_DIR := $(BUILD)/eco2_cut_slack
+
+.PHONY: eco2-cut-slack
+
+eco2-cut-slack: $(FLOW_STAMPS)/eco2.done
+	rm -rf $(CUT_SLACK_DIR)
+	mkdir -p $(CUT_SLACK_DIR)
+	for release in 1.1:$(ECO1_RESULTS) 1.3.1:$(ECO2_RESULTS); do \
+	  tag=$${release%%:*}; folder=$${release#*:}; \
+	  EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$$folder/6_final.def EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    EXTRACT_SPEF=$(CUT_SLACK_DIR)/$$tag.spef \
+	    $(OPENROAD) -no_splash -no_init -threads $(TOOL_THREADS) -exit scripts/signoff_extraction.tcl \
+	    > $(CUT_SLACK_DIR)/$$tag.extraction.log 2>&1 || exit 1; \
+	  for corner in SS FF; do \
+	    libs="$(HANDOFF_LIBS_ss)"; [ $$corner = FF ] && libs="$(HANDOFF_LIBS_ff)"; \
+	    TIMING_LIBS="$$libs" TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_DEF=$$folder/6_final.def \
+	      TIMING_SPEF=$(CUT_SLACK_DIR)/$$tag.spef TIMING_SDC=constraints/func.sdc TIMING_CORNER=$$corner \
+	      TIMING_TAG=$$tag TIMING_PINS=flow/eco2_cut_pins.txt TIMING_TABLE=$(CUT_SLACK_DIR)/table.txt \
+	      $(OPENROAD) -no_splash -no_init -exit scripts/cut_slack.tcl > $(CUT_SLACK_DIR)/$$tag.$$corner.log 2>&1 || \
+	      { tail -5 $(CUT_SLACK_DIR)/$$tag.$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(CUT_SLACK_DIR)/table.txt
+
+# -----------------------------------------------------------------------------
+# Clock of the FREEZE register
+# -----------------------------------------------------------------------------
+
+# The spare flip-flop that holds FREEZE joins a leaf of the clk tree in the
+# ECO. Its clock arrival at SS must lie within 5 ps of the range of the
+# other registers on that leaf.
+LEAF_LIMIT ?= 5
+
+.PHONY: eco2-clock
+
+eco2-clock: $(FLOW_STAMPS)/eco2.done
+	register=$$(awk -F, '$$1 == "register" { print $$3 }' $(ECO2_RESULTS)/6_0_eco2.csv); \
+	test -n "$$register" || { echo "eco2-clock: no register in $(ECO2_RESULTS)/6_0_eco2.csv"; exit 1; }; \
+	TIMING_LIBS="$(HANDOFF_LIBS_ss)" TIMING_LEFS="$(LAYOUT_LEFS)" TIMING_DEF=$(ECO2_DEF) \
+	  TIMING_SPEF=$(ECO2_RESULTS)/6_final.spef TIMING_SDC=constraints/func.sdc \
+	  LEAF_REGISTER=$$register LEAF_LIMIT=$(LEAF_LIMIT) \
+	  $(OPENROAD) -no_splash -no_init -exit scripts/leaf_skew.tcl > $(BUILD)/eco2_clock.log 2>&1 || status=$$?; \
+	grep '^leaf skew' $(BUILD)/eco2_clock.log || tail -5 $(BUILD)/eco2_clock.log; exit $${status:-0}
+
+# With a limit under the measured 0.5 ps the check must fail.
+.PHONY: eco2-clock-fault
+
+eco2-clock-fault:
+	@if $(MAKE) --no-print-directory eco2-clock LEAF_LIMIT=0.1 > $(BUILD)/eco2_clock_fault.log 2>&1; then \
+	   cat $(BUILD)/eco2_clock_fault.log; echo "$@: a limit of 0.1 ps passed"; exit 1; \
+	 fi
+	@grep 'leaf skew: FAIL' $(BUILD)/eco2_clock_fault.log
+	@echo "$@: the check failed as it must"

@@ -78,4 +78,7 @@ json.dump(d, open(sys.argv[3], "w"), indent=2)
 fault_case clear_loads_events tests/cases/eco2_clear_loads_events.patch
 fault_case freeze_grants_only tests/cases/eco2_freeze_grants_only.patch
 fault_case freeze_ignores_strobe tests/cases/eco2_freeze_ignores_strobe.patch
+fault_case freeze_kept_by_reset tests/cases/eco2_freeze_kept_by_reset.patch
+fault_case freeze_read_inverted tests/cases/eco2_freeze_read_inverted.patch
+fault_case control_slverr tests/cases/eco2_control_slverr.patch
 echo "eco2-bench-fault: every case failed as it must"

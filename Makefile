@@ -206,7 +206,7 @@ signoff-spares: eco1-sources spares
 	signoff run $(SPARES_CFG) -j 4 --out $(BUILD)/signoff/spares_full
 	$(MAKE) signoff-own-spares
 
-signoff-eco2: eco2-sources eco2
+signoff-eco2: eco2-sources eco2-synth eco2
 	signoff run $(ECO2_CFG) -j 4 --out $(BUILD)/signoff/eco2_full
 	$(MAKE) signoff-own-eco2
 

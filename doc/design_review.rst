@@ -671,7 +671,7 @@ this table was last updated at.
        ECO 2, Mapping onto spares).
      - ``make eco2-trial`` and ``make check-spares`` on release 1.3; ECO 2's
        timing in its sign-off.
-     - planned, runs 19 and 20
+     - mapping and spares pass, run 19; ECO 2's timing planned, run 20
    * - E5
      - Joined to a chain only by its scan input and the next flop's,
        ``FREEZE`` keeps the scan enable that release 1.3 tied low, so in

@@ -521,3 +521,35 @@ they were written in and hold the layout tool's lines about its own run
 time and memory, and which must be equal line for line without those. It
 builds release 1.2's views in ``build/handoff_1.2`` where they are missing
 or out of date.
+
+Changes in release 1.3
+======================
+
+Release 1.3 is release 1.1's block with 589 spare cells in free sites, and
+it replaces release 1.1 as the 850 MHz block that the top receives. Its
+function, ports, pins, pin order, outline and feed points are release
+1.1's, so nothing changes at the pins and section 9 holds as written. The
+spares serve a later change in metal alone: each cluster of 19 cells holds a
+scan flip-flop, AO22 multiplexers, two-input gates, AOI22, OAI22, XOR2,
+inverters, buffers and tie cells, with every input tied and every output
+open ("Injection arbiter: specification", section Spare cells).
+
+The views are written from the spares stage's database into
+``build/handoff_1.3`` with ``make handoff HANDOFF_RELEASE=1.3``, and ``make
+handoff-check HANDOFF_RELEASE=1.3`` compares them with release 1.1's. In run
+19 they matched in every item below.
+
+==================  ==================================================================================
+Item                Compared with release 1.1
+==================  ==================================================================================
+Outline             die of 179.820 x 112.320 um, the L as two rectangles, notch of 71.928 x 50.490 um
+Pins                749 LEF pins (747 signal pins, ``VDD`` and ``VSS``) by name, direction, use and
+                    their 805 shapes on M4, M5 and M7
+Obstructions        34 LEF shapes on 17 layers
+Liberty pins        747 pins by name and direction at SS, TT and FF
+==================  ==================================================================================
+
+The timing views, SPEF and netlist are new, because the spares' tie wires
+and one larger scan enable buffer change the parasitics near the counters.
+The top must read release 1.3's SDC and Liberty views with its GDS. The
+spares add 1.0 uW of leakage at SS and no switching power.

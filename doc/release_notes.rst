@@ -4,6 +4,40 @@ Injection arbiter: release notes
 
 .. sectnum::
 
+Release 1.3
+===========
+
+Release 1.3 of ``injection_arbiter`` is release 1.1 with spare cells, and
+it replaces release 1.1 as the 850 MHz tape-out and hand-off database. 589
+spares, 19 in each of 31 clusters on a 12.5 um grid over the configuration
+access path, the counters and the grant valid registers and a 25 um grid
+elsewhere, were laid into free sites of release 1.1's routed database
+("Injection arbiter: specification", section Spare cells). No release 1.1
+cell moved and none was removed. One scan enable buffer beside the
+counters was sized up in place, because the spares' wires took the
+0.3 ps slew margin that release 1.1 had there. The function, ports, pins,
+pin order, outline and feed points are release 1.1's.
+
+Its figures come from run 19, made in a fresh clone of commit acd646a with
+an empty build folder, which ran ``make signoff handoff handoff-check`` in
+one call. The sign-off command gave ``SIGNOFF PASS`` for
+``injection_arbiter_spares``, with a frozen table against release 1.1's
+final DEF, and for releases 1.0 and 1.1 and the grade unchanged.
+
+========================================  ======================  ======================
+Figure                                    Release 1.1 (run 18)    Release 1.3 (run 19)
+========================================  ======================  ======================
+Setup at SS, hold at FF                   +44.0 ps, +14.1 ps      +44.0 ps, +14.1 ps
+Power at the workload, SS                 60.85 mW                60.85 mW (+1.2 uW)
+Static IR drop, VDD and VSS (estimate)    2.25%, 2.56%            2.25%, 2.56%
+Cells added, removed, moved               n/a                     589, 0, 0
+Worst slew at SS                          319.7 ps                277.9 ps
+========================================  ======================  ======================
+
+The views are built into ``build/handoff_1.3`` (``make handoff
+HANDOFF_RELEASE=1.3``) and were checked equal to release 1.1's at the pins,
+obstructions and Liberty pins.
+
 Release 1.2.1
 =============
 

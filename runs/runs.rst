@@ -36,6 +36,7 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 16   1 GHz, sign-off open    44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 16`_
 17   release 1.2, open       44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 17`_
 18   release 1.2.1, pass     44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 18`_
+19   release 1.3, pass       44,615  +44   0    +14.1  n/a       0    15,939 core  `Run 19`_
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
@@ -56,7 +57,9 @@ only the nets that it changed (run 13's figure is its release 1.0 build).
 Runs 12 and 13 count cells as sign-off does on ECO 1's layout. Run 14
 timed release 1.1's layout again and built none. Runs 15 to 18 are the
 1 GHz grade at its own period, with cells counted without fill and taps,
-and run 15's row gives its committed trial.
+and run 15's row gives its committed trial. Run 19 is release 1.3, with
+589 spares; its cells are counted without fill and taps, the spares and
+the tie cells included, and its stage routes only the nets it touches.
 
 .. _Run 01: run01_trial_placement.rst
 .. _Run 02: run02_first_route.rst
@@ -76,3 +79,4 @@ and run 15's row gives its committed trial.
 .. _Run 16: run16_grade_signoff.rst
 .. _Run 17: run17_release_1_2.rst
 .. _Run 18: run18_release_1_2_1.rst
+.. _Run 19: run19_release_1_3.rst

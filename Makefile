@@ -20,7 +20,7 @@ FLOW_PLACE_GP_EXTRA ?=
 .PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check \
         signoff-eco1 signoff-own-eco1 signoff-front-eco1 signoff-grade signoff-own-grade signoff-front-grade \
         signoff-spares signoff-own-spares signoff-eco2 signoff-own-eco2 signoff-front-eco2
-all: eco eco1 grade spares
+all: eco eco1 grade spares eco2
 
 include platform/platform.mk
 include eco/eco1.mk
@@ -75,16 +75,17 @@ signoff-front:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/front
 
 # Every level: release 1.0, which must still pass unchanged, ECO 1
-# (release 1.1), the 1 GHz grade and the spares (release 1.3), each with
-# every check of the command, and then the project's own checks on each
-# layout. The four sign-off runs share the machine, three threads each. The command's verdict is OPEN while
+# (release 1.1), the 1 GHz grade, the spares (release 1.3) and ECO 2
+# (release 1.3.1), each with every check of the command, and then the
+# project's own checks on each layout. The five sign-off runs share the
+# machine, three threads each. The command's verdict is OPEN while
 # every miss stands in tb/pending or signoff/pending.
 SIGNOFF_RUNS    := $(SIGNOFF_CFG):full $(ECO1_CFG):eco1_full $(GRADE_CFG):grade_full \
-                   $(SPARES_CFG):spares_full
-SIGNOFF_JOBS    := 4
+                   $(SPARES_CFG):spares_full $(ECO2_CFG):eco2_full
+SIGNOFF_JOBS    := 5
 SIGNOFF_THREADS := 3
 
-signoff: eco eco1-sources eco1 grade spares
+signoff: eco eco1-sources eco1 grade spares eco2-sources eco2
 	@rm -f $(BUILD)/signoff_status.txt
 	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN bash -c \
 	  'config=$${0%%:*}; out=$${0#*:}; \
@@ -99,6 +100,7 @@ signoff: eco eco1-sources eco1 grade spares
 	$(MAKE) --no-print-directory signoff-own-eco1 || failed="$$failed signoff-own-eco1"; \
 	$(MAKE) --no-print-directory signoff-own-grade || failed="$$failed signoff-own-grade"; \
 	$(MAKE) --no-print-directory signoff-own-spares || failed="$$failed signoff-own-spares"; \
+	$(MAKE) --no-print-directory signoff-own-eco2 || failed="$$failed signoff-own-eco2"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no check failed outside the pending lists, and every own check passed; the verdicts are above"
 

@@ -11,7 +11,7 @@
 # HANDOFF_RELEASE names an older one to build and check its views as they
 # were handed off.
 HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1 1.3 1.3.1
-HANDOFF_RELEASE         := 1.3
+HANDOFF_RELEASE         := 1.3.1
 
 HANDOFF_SOURCE_1.0      := $(ECO_RESULTS)/6_final
 HANDOFF_RTL_1.0         := rtl/$(DESIGN_TOP).sv

@@ -50,6 +50,23 @@ injection_arbiter_eco1,setup_slack_ns,0.044031
 injection_arbiter_eco1,synth_cells,38258
 injection_arbiter_eco1,timed_endpoints,33516
 injection_arbiter_eco1,wire_length_um,307199
+injection_arbiter_eco2,bench_grants_per_cycle,1.913
+injection_arbiter_eco2,bench_request_to_grant_cycles,9
+injection_arbiter_eco2,bench_steady_end_ns,3361
+injection_arbiter_eco2,bench_steady_start_ns,538.6
+injection_arbiter_eco2,cell_area_um2,6629.47
+injection_arbiter_eco2,core_area_um2,19571
+injection_arbiter_eco2,die_area_um2,20197.4
+injection_arbiter_eco2,excepted_endpoints,8
+injection_arbiter_eco2,exceptions,8
+injection_arbiter_eco2,hold_slack_ns,0.014071
+injection_arbiter_eco2,max_delays_ns,1.176
+injection_arbiter_eco2,period_ns,1.176
+injection_arbiter_eco2,power_mw,60.849
+injection_arbiter_eco2,setup_slack_ns,0.043959
+injection_arbiter_eco2,synth_cells,38183
+injection_arbiter_eco2,timed_endpoints,33520
+injection_arbiter_eco2,wire_length_um,308513
 injection_arbiter_spares,bench_grants_per_cycle,1.913
 injection_arbiter_spares,bench_request_to_grant_cycles,9
 injection_arbiter_spares,bench_steady_end_ns,3361

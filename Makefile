@@ -85,7 +85,7 @@ SIGNOFF_RUNS    := $(SIGNOFF_CFG):full $(ECO1_CFG):eco1_full $(GRADE_CFG):grade_
 SIGNOFF_JOBS    := 5
 SIGNOFF_THREADS := 3
 
-signoff: eco eco1-sources eco1 grade spares eco2-sources eco2
+signoff: eco eco1-sources eco1 grade spares eco2-sources eco2-synth eco2
 	@rm -f $(BUILD)/signoff_status.txt
 	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN bash -c \
 	  'config=$${0%%:*}; out=$${0#*:}; \

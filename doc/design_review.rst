@@ -628,7 +628,7 @@ this table was last updated at.
      - Setup and hold of ECO 2 at SS and FF in its sign-off, with the cut
        pins' slack before and after (``make eco2-cut-slack``); the bench
        tests ``freeze_clear`` and ``freeze_saturation``.
-     - planned, run 20
+     - passes, run 20
    * - E2
      - A spare flip-flop clocked in advance from the nearest leaf near the
        configuration registers sits behind a clock gate: on the decode's
@@ -643,8 +643,8 @@ this table was last updated at.
        section Spare cells, Spare flip-flops).
      - The bench tests ``counter_control`` and ``freeze_resets`` on the
        patched RTL and in sign-off's netlist runs; ``make
-       report-clock-trees`` on ECO 2's layout.
-     - planned, run 20
+       report-clock-trees`` and ``make eco2-clock`` on ECO 2's layout.
+     - passes, run 20
    * - E3
      - Written like ECO 1, the patch adds a select bit registered on the
        decode's gated clock, which a layout with one spare flip-flop and a
@@ -655,7 +655,7 @@ this table was last updated at.
        address and loads ``FREEZE`` under an enable: one new register on
        the free-running ``clk``.
      - Sign-off's equivalence and RTL checks on ``injection_arbiter_eco2``.
-     - planned, run 20
+     - passes, run 20
    * - E4
      - A mix of 21 cells a cluster without AND2 or OR2 on a 25 um grid makes
        the 35 to 45 gates of ECO 2 draw on five or six clusters 40 to
@@ -671,7 +671,7 @@ this table was last updated at.
        ECO 2, Mapping onto spares).
      - ``make eco2-trial`` and ``make check-spares`` on release 1.3; ECO 2's
        timing in its sign-off.
-     - mapping and spares pass, run 19; ECO 2's timing planned, run 20
+     - passes, runs 19 and 20
    * - E5
      - Joined to a chain only by its scan input and the next flop's,
        ``FREEZE`` keeps the scan enable that release 1.3 tied low, so in
@@ -687,7 +687,7 @@ this table was last updated at.
      - ``make scan-shift`` and ``make scan-coverage`` on ECO 2's layout;
        ``make scan-coverage-fault``, a netlist with one loaded flop taken
        off its chain.
-     - planned, run 20
+     - passes, run 20
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

@@ -22,7 +22,10 @@ is fixed at the RTL freeze.
 This edition describes release 1.1. The figures of sections 2 to 6 are those
 of release 1.0 in run 11, and section 9 gives release 1.1's where they
 differ. Section 10 describes release 1.2, the block's 1 GHz grade, and
-section 11 release 1.2.1, the same grade signed off.
+section 11 release 1.2.1, the same grade signed off. Section 12 describes
+release 1.3, release 1.1 with spare cells, which replaces release 1.1 at
+850 MHz, and section 13 release 1.3.1, which adds ``COUNTER_CONTROL`` in
+metal alone.
 
 Hand-off views
 ==============
@@ -35,8 +38,8 @@ outline, the feed points of the sign-off configuration and the project's
 constraints. Release 1.0's views are built from the ECO stage's database
 into ``build/handoff_1.0`` with ``make handoff HANDOFF_RELEASE=1.0``, and
 checked with ``make handoff-check HANDOFF_RELEASE=1.0``. Without
-``HANDOFF_RELEASE``, both targets build and check release 1.2.1 (section
-11), and ``HANDOFF_RELEASE=1.2`` builds and checks release 1.2 (section 10).
+``HANDOFF_RELEASE``, both targets build and check the newest release, and
+``HANDOFF_RELEASE`` names any earlier one (1.2, 1.2.1, 1.3 or 1.3.1).
 Every file name except the stack script's begins with ``injection_arbiter``. The timing views and reports rest
 on the memories' typical-only timing model, and their figures are estimates.
 
@@ -553,3 +556,37 @@ The timing views, SPEF and netlist are new, because the spares' tie wires
 and one larger scan enable buffer change the parasitics near the counters.
 The top must read release 1.3's SDC and Liberty views with its GDS. The
 spares add 1.0 uW of leakage at SS and no switching power.
+
+Changes in release 1.3.1
+========================
+
+Release 1.3.1 is release 1.3's block with ECO 2, a change made in metal
+alone. It adds one register to the AXI4-Lite map, as "Injection arbiter:
+interface and registers", section Counter control, specifies it.
+
+========  ======================  ====  =====  =============================================
+Address   Name                    Type  Reset  Fields
+========  ======================  ====  =====  =============================================
+0x218     ``COUNTER_CONTROL``     RW    0      [0] ``FREEZE``: the six counters do not count
+========  ======================  ====  =====  =============================================
+
+Software reads the six counters at 0x200 to 0x214 as one consistent set by
+writing 1 to ``FREEZE``, reading them, and writing 0. ``FREEZE`` takes
+effect within the 4 ``clk`` cycles that every configuration write has, so
+the first read after the write that sets it returns a value that no later
+event changes. A counter written under ``FREEZE`` is cleared and holds 0
+until ``FREEZE`` is cleared. A core reset clears ``FREEZE``; the AXI reset
+leaves it as it is.
+
+The grades now differ at 0x218: releases 1.0, 1.1 and 1.3 and the 1 GHz
+grade answer it with SLVERR, and a driver that serves both grades must know
+which one it talks to before it uses ``COUNTER_CONTROL``. Every other
+unlisted address still answers SLVERR.
+
+Nothing else changes for the top. The cells, their places and the base
+layers are release 1.3's, and only wires and vias on M1 to M7 changed.
+``make handoff`` builds release 1.3.1's views into
+``build/handoff_1.3.1`` and ``make handoff-check`` compares them with
+release 1.3's. In run 20 the outline, the 749 LEF pins with their 805
+shapes, the 34 obstructions and the 747 Liberty pins at SS, TT and FF
+matched release 1.3's.

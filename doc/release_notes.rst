@@ -4,6 +4,36 @@ Injection arbiter: release notes
 
 .. sectnum::
 
+Release 1.3.1
+=============
+
+Release 1.3.1 of ``injection_arbiter`` is release 1.3 with ECO 2, which adds
+``COUNTER_CONTROL`` at 0x218 with its bit ``FREEZE`` ("Injection arbiter:
+interface and registers", section Counter control). While ``FREEZE`` is 1
+none of the six counters counts, so software reads them as one consistent
+set. The change was made in metal alone: 37 of release 1.3's spare cells
+take the new logic, and no cell was added, removed, moved or resized.
+Only wires and vias changed, and the layers below M1 equal release 1.3's.
+The grades now differ at 0x218, where the other releases answer SLVERR.
+
+Its figures come from run 20, made in a fresh clone of commit 51b952d with
+an empty build folder, which ran ``make signoff handoff handoff-check`` in
+one call. The sign-off command gave ``SIGNOFF PASS`` for
+``injection_arbiter_eco2``, with its equivalence and RTL checks proving the
+change and a frozen table of base layers against release 1.3, and for
+releases 1.0, 1.1 and 1.3 and the grade unchanged.
+
+========================================  ======================  ======================
+Figure                                    Release 1.3 (run 19)    Release 1.3.1 (run 20)
+========================================  ======================  ======================
+Setup at SS, hold at FF                   +44.0 ps, +14.1 ps      +44.0 ps, +14.1 ps
+``FREEZE`` input, setup at SS             n/a                     +188.7 ps
+Grant counter increment, setup at SS      +54.5 ps                +52.9 ps
+Power at the workload, SS                 60.848 mW               60.849 mW
+Cells added, removed, moved, resized      589, 0, 0, 1            0, 0, 0, 0
+Spare cells free                          589                     552
+========================================  ======================  ======================
+
 Release 1.3
 ===========
 

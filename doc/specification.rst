@@ -1453,8 +1453,10 @@ alone, so it never sits behind a clock gate (design review, E2). Its scan
 enable joins the nearest copy of ``scan_en``, and it is spliced into its
 chain after the nearest flop whose successor is also on ``clk``, so no
 lockup latch is needed. The chain file is rewritten with it (design review,
-E5). Hold on its scan input is checked at FF in the stage and in sign-off,
-and a spare buffer would be added there if it failed.
+E5). The flop that now feeds its scan input lies 1.4 um away, so the plan's
+spare hold buffer was not needed there: sign-off reads +19.0 ps of hold at
+FF on that input. The stage adds no buffer by itself; a failing hold would
+show in its report and in sign-off.
 
 Routing
 -------

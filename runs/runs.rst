@@ -37,6 +37,7 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 17   release 1.2, open       44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 17`_
 18   release 1.2.1, pass     44,688  +54   0    +14.9  36 gr     0    15,939 core  `Run 18`_
 19   release 1.3, pass       44,615  +44   0    +14.1  n/a       0    15,939 core  `Run 19`_
+20   release 1.3.1, pass     44,615  +44   0    +14.1  n/a       0    15,939 core  `Run 20`_
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
@@ -57,9 +58,10 @@ only the nets that it changed (run 13's figure is its release 1.0 build).
 Runs 12 and 13 count cells as sign-off does on ECO 1's layout. Run 14
 timed release 1.1's layout again and built none. Runs 15 to 18 are the
 1 GHz grade at its own period, with cells counted without fill and taps,
-and run 15's row gives its committed trial. Run 19 is release 1.3, with
-589 spares; its cells are counted without fill and taps, the spares and
-the tie cells included, and its stage routes only the nets it touches.
+and run 15's row gives its committed trial. Runs 19 and 20 are release
+1.3, with 589 spares, and release 1.3.1, ECO 2 on it in metal alone; their
+cells are counted without fill and taps, the spares and the tie cells
+included, and their stages route only the nets they touch.
 
 .. _Run 01: run01_trial_placement.rst
 .. _Run 02: run02_first_route.rst
@@ -80,3 +82,4 @@ the tie cells included, and its stage routes only the nets it touches.
 .. _Run 17: run17_release_1_2.rst
 .. _Run 18: run18_release_1_2_1.rst
 .. _Run 19: run19_release_1_3.rst
+.. _Run 20: run20_release_1_3_1.rst

@@ -1483,3 +1483,239 @@ Cells added, removed, moved         0         0
 Cells resized                       0         0
 Nets routed again                   80        160
 ==================================  ========  =======
+
+Compact outline (release 1.4)
+=============================
+
+The NIC's next revision gives the arbiter 85% of its area. Release 1.4 is
+the 850 MHz block with release 1.3.1's function laid out anew from RTL in
+that outline, a new tape-out database with spare cells. The RTL is
+``rtl/`` with ECO 1's and ECO 2's patches applied, so ``COUNTER_CONTROL``
+is ordinary logic here and ``FREEZE`` an ordinary scan register. The
+bench, model, constraints, clocks, modes, port budgets and targets are
+release 1.3.1's, and so are the ports and their order along each edge.
+The outline, pin places, placement, clock tree and feed grid are new. The
+level is ``injection_arbiter_compact``. Its limits are release 1.0's with
+a die-area goal of at most 17,167 um\ :sup:`2`, and for this level the
+area sets the outline in place of the 50% starting utilization. Releases
+1.0 to 1.3.1 and the grade are unchanged.
+
+Outline
+-------
+
+The outline keeps release 1.1's shape, a 1.6:1 rectangle with the
+northeast notch of 40% of the width and 45% of the height, and its
+0.54 um grid, 1.08 um core margin and notch on the site and row grid. It
+is the largest such outline whose bounding box stays within
+17,167 um\ :sup:`2` with its aspect ratio within 0.5% of 1.6. The
+bounding box is then 165.78 x 103.14 um.
+
+==========================  ===================  ===================
+Figure                      Release 1.1          Release 1.4
+==========================  ===================  ===================
+Bounding box                179.82 x 112.32 um   165.78 x 103.14 um
+Bounding box area           20,197 um2           17,098.5 um2 (84.7%)
+Aspect ratio                1.601                1.607
+Notch                       71.928 x 50.49 um    66.312 x 46.44 um
+Notch corner                107.892, 61.83 um    99.468, 56.70 um
+L-shaped core               15,939 um2           13,443 um2
+==========================  ===================  ===================
+
+Utilization
+-----------
+
+The synthesis of release 1.3.1's RTL gives 38,191 cells. With every
+flip-flop swapped to its scan flip-flop the cells take 6,048 um\ :sup:`2`
+and the memories 2,247 um\ :sup:`2`, so the starting utilization of the
+L-shaped core is 61.7%, against release 1.1's 50.2%. The spares add about
+0.4 point (section Spares below). Outside the memories and their halos
+the cells take 59.2% of the free rows at global placement, against 47.6%
+in release 1.1. The memory band keeps its height, so the logic beside and
+above the row is denser still.
+
+Release 1.0 rose 3.5 points from the start to its placed layout (taps,
+buffers of the repair and of the port paths). The level's own band for
+the floorplan check is therefore 56% to 68%: the start less release
+1.1's five points below it, and the placed figure of about 64% plus four
+points for the hold buffers of the post-route repair and the spares,
+which the check also reads before the final fill. The check reads this
+band from the level's flow settings (``FLOORPLAN_UTILIZATION_BAND``), and
+release 1.1's band of 45% to 60% stays for the released levels.
+
+Memory row and side strips
+--------------------------
+
+The memory row keeps release 1.1's four pairs, their orientation and the
+14.06 um pin channels, about 129.7 um in all, and stands centred on the
+new core, 7.056 um west of its place in release 1.1. The width lost
+comes out of the two side strips beside the row.
+
+=================================  ==================  ==================
+Strip                              Release 1.1         Release 1.4
+=================================  ==================  ==================
+West strip (core edge to halo)     23.04 um            15.99 um
+East strip (halo to core edge)     22.72 um            15.74 um
+Pin channels                       4 x 14.06 um        4 x 14.06 um
+=================================  ==================  ==================
+
+The west strip holds the south end of the request intake, which fills
+the west side over the whole height, and the scan and test pins of the
+first chains. The east strip holds the AXI4-Lite slave's read path and
+its read pins (``s_axi_ar*``, ``s_axi_r*``, 49 pins, at a 0.24 um mean
+pitch against 0.35 um). The write channel stays in the fourth pin
+channel.
+
+Pins
+----
+
+Every edge keeps its ports and their order. The west and notch edges
+spread their pins over the shorter edges by the release's rule, and the
+south edge places the feedback, AXI4-Lite, clock and reset groups in the
+same strips, channels and gap as release 1.1.
+
+=====================  =====  ===================  ===================
+Edge                   Pins   Pitch, release 1.1   Pitch, release 1.4
+=====================  =====  ===================  ===================
+West (M4)              448    0.242 um             0.222 um
+Notch, upright (M4)    82     0.574 um             0.524 um
+Notch, lower (M5)      31     1.000 um             1.000 um
+South (M5)             186    0.932 um mean        0.856 um mean
+=====================  =====  ===================  ===================
+
+The west pitch of 0.222 um is 4.6 M4 tracks, and no two west pins are
+closer than four tracks.
+
+The scan pins are placed first. Release 1.3.1's scan pins lie where its
+scan stitch moved them, among the other south pins. Each is carried to
+the new outline between the same two neighbours that it has in release
+1.3.1: by the row's shift in a pin channel or a gap, in proportion to the
+strip in a side strip, on the nearest free M5 track at least 0.288 um
+from any other pin. The floorplan stops if the south order then differs
+from release 1.3.1's. The chains are then stitched as in release 1.1,
+each in its column of flip-flops in the order of the ``scan_in`` pins
+from west to east, so that each chain starts and ends at the south foot
+of its column next to its pins, and the pins stay where the floorplan put
+them. In the trial, 21 of the 24 pins lay within 3.6 um of the track that
+the stitch would have chosen at their chain's end, and the farthest,
+``scan_in[8]``, 22.1 um (design review, C4).
+
+Power grid and IR drop
+----------------------
+
+The grid keeps release 1.1's rules: M5 straps over the memories and in
+the core, M6 and M7 straps of 0.544 um at 6 um per net (23.5% of the
+tracks), and feed points on the M7 straps on a 30 um grid per net, with
+the nets 15 um apart. The feed grid's origin is the top's to give. The
+block proposes the grid moved west with the memory row, by 7.056 um, so
+that every memory stands exactly as far from each net's nearest feed
+column as in release 1.1. The M7 straps move with it. The rows of feed
+points, the M6 straps and the row's height are unchanged.
+
+=======  ========================  ========================
+Net      Release 1.1               Release 1.4 (proposed)
+=======  ========================  ========================
+VDD      (29.0, 17.0) um, 16 pts   (21.944, 17.0) um, 13 pts
+VSS      (14.0, 2.0) um, 20 pts    (6.944, 2.0) um, 20 pts
+=======  ========================  ========================
+
+The three ``VDD`` points that drop out are release 1.1's top row at
+y = 107 um, above the lower die and the farthest from the memory row. The drop of each
+memory is estimated from release 1.3.1's sign-off (the same grid and
+memories as run 11), since each memory keeps its distance to each net's
+nearest feed column. The table gives that distance and release 1.3.1's
+drop at the memory.
+
+===============  ==========  ==========  =========  =========
+Memory           VDD column  VSS column  VDD drop   VSS drop
+===============  ==========  ==========  =========  =========
+load_bank[0]     0.00 um     10.41 um    1.19%      1.77%
+state_bank[0]    2.99 um     3.63 um     2.10%      2.23%
+load_bank[1]     0.00 um     7.44 um     1.88%      2.45%
+state_bank[1]    0.01 um     6.60 um     1.93%      2.49%
+load_bank[2]     2.16 um     4.46 um     2.21%      2.48%
+state_bank[2]    0.00 um     9.58 um     1.75%      2.56%
+load_bank[3]     5.13 um     1.48 um     2.25%      2.22%
+state_bank[3]    0.00 um     9.06 um     1.46%      1.95%
+===============  ==========  ==========  =========  =========
+
+The memories draw 85 of the about 96 mA of each rail, and the cells' 11 mA
+now flow in 84% of the area. If the cells' share of each memory's drop
+rose by the whole 19%, the worst drops would rise by about 0.06 point, to
+about 2.3% on ``VDD`` and 2.6% on ``VSS``, within 3%. The level has its
+own feed-point file for sign-off (``signoff/power_sources_compact.toml``),
+which the floorplan writes, and its own check against it. The released
+levels keep theirs.
+
+Spares
+------
+
+The spares go in as in release 1.3, by the same mix, grids, ties and open
+outputs, all RVT, spare flip-flops tied, as a stage before the final fill:
+the stage takes the post-route repair's fill out, places the clusters,
+routes the ties and fills again. The count follows the grid, so it falls
+with the area. The stage sizes no cell of the layout.
+
+In release 1.3 the pin channels were closed to spares, and the fourth
+channel holds the AXI slave's address registers, so ECO 2's decode gates
+took spares 19 to 33 um away (design review, H1). In this level a pin
+channel that holds a register of the dense grid's kinds (the configuration
+access path, the counters and the grant valid registers) is open to
+spares. Its site keeps the 2 um keep-out from the memory halos, so a
+cluster there stands in the middle 7.9 um of the channel. The spares check
+measures every distance between cell centres, not origins (design review,
+H2), with the same budget of 35 um from every such register to the nearest
+spare of each kind.
+
+Flow settings
+-------------
+
+The flow is release 1.1's, with the settings below changed for this
+level. The others keep their reasons from release 1.1 (hold margin 12 ps,
+repair guard 4 ps, LVT clock buffers, routing layers M2 to M7).
+
+===========================  ============  ===========================================
+Setting                      Value         Reason
+===========================  ============  ===========================================
+``PLACE_DENSITY``            0.70          59% of the free rows plus release 1.1's
+                                           headroom of 11 to 12 points (0.60 on 47.6%)
+Outline                      17,098.5 um2  largest on the grid within the die-area goal
+Feed grid origin             -7.056 um     moved with the row (section above)
+Floorplan band               56% to 68%    section Utilization
+Pin channels for spares      open where    design review H1
+                             registers
+===========================  ============  ===========================================
+
+Timing budgets re-placed
+------------------------
+
+The grant loop and the memory read paths keep their budgets (section
+Budgets). Release 1.1 met them with +47.4 ps on the grant loop and
++44.0 ps on the memory read path at SS after routing. In the smaller
+outline the loop's registers and the scorer lanes sit closer, but the
+request intake has less room beside the row. The trial below gives their
+placed slack, and the run record their routed slack.
+
+Own checks
+----------
+
+The level's own checks are listed below. The checks that judge a
+metal-only change against release 1.3 (``FREEZE``'s leaf clock and the
+layers below M1) do not apply to a new layout. Each new or changed check
+has a fault case that must fail.
+
+=====================================  =========================================  ====================================
+Check                                  What it reads                              Fault case
+=====================================  =========================================  ====================================
+Scan shift                             12 chains within 10%, ``FREEZE`` on one    release cases
+Scan coverage                          every loaded flop on a chain               release case
+Four-state check                       ECO 2's RTL                                release case
+Floorplan                              band 56% to 68%, channels, feed points     release 1.1's band, a feed point
+                                                                                  moved off its straps
+Targets                                SLVT share, M6 and M7 track shares         release cases
+GDS layers                             nothing above M7                           release cases
+Feed points                            the committed file is the floorplan's      floorplan case above
+Clock trees                            skew and insertion delay                   release case
+Spares                                 mix, ties, RVT, distance between centres   release cases and a centre case
+Hand-off views                         against release 1.3.1 by name, direction,  an order and a layer case
+                                       layer and order
+=====================================  =========================================  ====================================

@@ -13,6 +13,7 @@ import sys
 SPARE_NAME = re.compile(r"^spare_c(\d{2})_(\w+)_(\d+)$")
 RVT_SUFFIX = "_ASAP7_75t_R"
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(F?[NSEW])\b")
 GROUPS = ("config_registers", "counters", "grant_arbiter")
 COUNTERS = ("u_config_registers.counter[", "u_config_registers.grant_counter[",
             "u_config_registers.counter_events")
@@ -79,11 +80,12 @@ def read_clusters(path):
     return clusters
 
 
-# Signal pin directions per master. The tie cells' H and L pins carry no
-# direction in the kit's LEF, so every pin of a TIEHIGH or TIELOW macro is
-# taken as an output.
+# Signal pin directions and size per master. The tie cells' H and L pins
+# carry no direction in the kit's LEF, so every pin of a TIEHIGH or TIELOW
+# macro is taken as an output.
 def read_lefs(paths):
     pins = {}
+    sizes = {}
     for path in paths:
         macro = pin = None
         tie = False
@@ -97,6 +99,11 @@ def read_lefs(paths):
                     pins[macro] = {}
                 elif macro and fields[0] == "CLASS":
                     tie = len(fields) > 2 and fields[2] in ("TIEHIGH", "TIELOW")
+                elif macro and not pin and fields[0] == "SIZE":
+                    try:
+                        sizes[macro] = (float(fields[1]), float(fields[3]))
+                    except (IndexError, ValueError):
+                        stop(f"{path}: unparsed size of {macro}")
                 elif macro and fields[0] == "PIN":
                     pin = fields[1]
                     pins[macro][pin] = "OUTPUT" if tie else None
@@ -110,7 +117,7 @@ def read_lefs(paths):
                     macro = None
     if not pins:
         stop("no macros in the LEF files")
-    return pins
+    return pins, sizes
 
 
 def statements(stream, end):
@@ -143,9 +150,10 @@ def read_def(path):
                     if len(words) < 3 or words[0] != "-":
                         stop(f"{path}: unparsed component '{text[:80]}'")
                     name = words[1].replace("\\", "")
-                    place = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+                    place = PLACEMENT.search(text)
                     origin = (int(place.group(1)), int(place.group(2))) if place else None
-                    components[name] = {"master": words[2], "origin": origin}
+                    orient = place.group(3) if place else None
+                    components[name] = {"master": words[2], "origin": origin, "orient": orient}
             elif fields[:1] == ["NETS"]:
                 for text in statements(stream, "END NETS"):
                     words = text.split(None, 2)
@@ -188,7 +196,8 @@ def check_contents(components, mix, clusters, fail):
             fail("placement", f"{name} is not placed")
             continue
         counts[(number, kind)] += 1
-        spares[name] = {"cluster": number, "kind": kind, "master": master, "origin": component["origin"]}
+        spares[name] = {"cluster": number, "kind": kind, "master": master,
+                        "origin": component["origin"], "orient": component["orient"]}
     for (number, kind), count in sorted(counts.items()):
         if count != mix[kind][1]:
             fail("mix", f"cluster {number:02d} holds {count} {kind}, the mix has {mix[kind][1]}")
@@ -264,11 +273,19 @@ def percentile(values, share):
     return ordered[max(0, math.ceil(share * len(ordered)) - 1)]
 
 
-def check_distances(components, spares, mix, units, budget, table_path, fail):
+# Centre of a placed cell's box in database units. Rotated placements
+# swap the box's width and height.
+def centre(component, size, units):
+    width, height = size
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["origin"]
+    return x + width * units / 2, y + height * units / 2
+
+
+def check_distances(components, spares, mix, sizes, units, budget, table_path, fail):
     kinds = list(mix)
-    spots = {kind: [(name, spare["origin"]) for name, spare in spares.items() if spare["kind"] == kind]
-             for kind in kinds}
-    rows = []
+    registers = []
     for name, component in sorted(components.items()):
         group = register_group(name)
         if group is None or name.startswith("spare_") or not component["master"].startswith(("SDF", "DFF")):
@@ -276,11 +293,28 @@ def check_distances(components, spares, mix, units, budget, table_path, fail):
         if component["origin"] is None:
             fail("placement", f"register {name} is not placed")
             continue
-        x, y = component["origin"]
+        registers.append((group, name, component))
+
+    # A cell without a LEF size stops the check rather than falling back to
+    # its origin.
+    measured = [(name, component["master"]) for _, name, component in registers]
+    measured += [(name, spare["master"]) for name, spare in sorted(spares.items())]
+    unsized = [(name, master) for name, master in measured if master not in sizes]
+    if unsized:
+        name, master = unsized[0]
+        stop(f"{name} is {master}, which is in no LEF, so its centre is unknown "
+             f"({len(unsized)} such cells)")
+
+    spots = {kind: [centre(spare, sizes[spare["master"]], units) for spare in spares.values()
+                    if spare["kind"] == kind]
+             for kind in kinds}
+    rows = []
+    for group, name, component in registers:
+        x, y = centre(component, sizes[component["master"]], units)
         distances = {}
         for kind in kinds:
             if spots[kind]:
-                distances[kind] = min(abs(x - sx) + abs(y - sy) for _, (sx, sy) in spots[kind]) / units
+                distances[kind] = min(abs(x - sx) + abs(y - sy) for sx, sy in spots[kind]) / units
             else:
                 distances[kind] = math.inf
         rows.append({"group": group, "register": name, "x": x / units, "y": y / units, "distances": distances})
@@ -288,16 +322,17 @@ def check_distances(components, spares, mix, units, budget, table_path, fail):
     if table_path:
         with open(table_path, "w", newline="") as stream:
             writer = csv.writer(stream)
-            writer.writerow(["group", "register", "x_um", "y_um"] + kinds)
+            writer.writerow(["group", "register", "centre_x_um", "centre_y_um"] +
+                            [f"{kind}_centre_distance_um" for kind in kinds])
             for row in rows:
                 writer.writerow([row["group"], row["register"], f"{row['x']:.3f}", f"{row['y']:.3f}"] +
                                 [f"{row['distances'][kind]:.3f}" for kind in kinds])
 
     print()
     if budget is None:
-        print("Distance from each register to the nearest free spare (um), with no budget")
+        print("Distance between centres, each register to the nearest free spare (um), with no budget")
     else:
-        print(f"Distance from each register to the nearest spare (um), budget {budget:.3f} um")
+        print(f"Distance between centres, each register to the nearest spare (um), budget {budget:.3f} um")
     print(f"  {'group':<18} {'registers':>9}  {'kind':<11} {'median':>8} {'p90':>8} {'max':>8}  over")
     for group in GROUPS:
         members = [row for row in rows if row["group"] == group]
@@ -313,6 +348,9 @@ def check_distances(components, spares, mix, units, budget, table_path, fail):
                 worst = max(over, key=lambda row: row["distances"][kind])
                 fail("distance", f"{len(over)} {group} registers are over {budget:.3f} um from a {kind}, "
                                  f"worst {worst['register']} at {worst['distances'][kind]:.2f} um")
+    if rows:
+        distance, kind, name = max((row["distances"][kind], kind, row["register"]) for row in rows for kind in kinds)
+        print(f"  worst: {name} to the nearest {kind}, {distance:.2f} um")
 
 
 # -----------------------------------------------------------------------------
@@ -355,7 +393,7 @@ def main():
     try:
         mix = read_mix(arguments.mix)
         clusters = read_clusters(arguments.clusters)
-        pins = read_lefs(arguments.lef)
+        pins, sizes = read_lefs(arguments.lef)
         units, components, nets = read_def(arguments.def_path)
     except (OSError, UnicodeDecodeError) as error:
         stop(str(error))
@@ -388,7 +426,7 @@ def main():
     print()
     print_tables(clusters, counts, mix)
     free = {name: spare for name, spare in spares.items() if name not in used}
-    check_distances(components, free, mix, units, arguments.max_distance, arguments.distances, fail)
+    check_distances(components, free, mix, sizes, units, arguments.max_distance, arguments.distances, fail)
 
     print()
     if fail.count:

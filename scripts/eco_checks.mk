@@ -37,16 +37,24 @@ check-spares:
 
 # Synthetic clusters on release 1.1's routed DEF. The clean case must pass
 # and each other case must fail on its own item. Its farthest register is
-# 16.7 um from a spare, so the budget of 18 um passes it, while the dropped
-# cluster leaves grant arbiter registers 23 um away.
+# 17.0 um from a spare, so the budget of 18 um passes it, while the dropped
+# cluster leaves grant arbiter registers 23.3 um away. All distances are
+# between cell centres.
 SPARES_FAULT_BUDGET := 18
 spares_case = $(SPARES_CHECK) --def $(SPARES_FAULT_DIR)/$(1).def --clusters $(SPARES_FAULT_DIR)/$(1)_clusters.csv \
               --max-distance $(SPARES_FAULT_BUDGET)
 
+# The centres case holds a grant arbiter register that only its centre puts
+# over the budget, and a counter that only its origin would. Without the SL
+# LEF the same case must stop, because a cell without a size can't be measured.
+SPARES_UNSIZED = $(PYTHON) scripts/check_spares.py $(addprefix --lef ,$(filter-out %_SL_1x_220121a.lef,$(CELL_LEFS))) \
+                 --mix $(SPARES_MIX) --def $(SPARES_FAULT_DIR)/centres.def \
+                 --clusters $(SPARES_FAULT_DIR)/centres_clusters.csv --max-distance $(SPARES_FAULT_BUDGET)
+
 check-spares-fault:
 	@mkdir -p $(SPARES_FAULT_DIR)
 	$(PYTHON) tests/cases/spares_def.py --def $(ECO1_DEF) $(addprefix --lef ,$(CELL_LEFS)) --mix $(SPARES_MIX) \
-	  --out $(SPARES_FAULT_DIR)
+	  --budget $(SPARES_FAULT_BUDGET) --out $(SPARES_FAULT_DIR)
 	$(call spares_case,clean) > $(SPARES_FAULT_DIR)/clean.log 2>&1 || \
 	  { cat $(SPARES_FAULT_DIR)/clean.log; echo "$@: the clean case failed"; exit 1; }
 	$(call expect_failure,spares_count,$(call spares_case,count),FAIL  mix: cluster 00 holds 2 and2)
@@ -55,6 +63,10 @@ check-spares-fault:
 	$(call expect_failure,spares_loaded_output,$(call spares_case,loaded_output),FAIL  outputs: spare_c02_inv_small_0 Y drives 1 pins)
 	$(call expect_failure,spares_unlisted,$(call spares_case,unlisted),FAIL  clusters: spare_c[0-9]*_flop_0 belongs to cluster)
 	$(call expect_failure,spares_cluster_missing,$(call spares_case,cluster_missing),FAIL  distance: [0-9]* grant_arbiter registers are over)
+	$(call expect_failure,spares_centres,$(call spares_case,centres),FAIL  distance: 1 grant_arbiter registers .* worst u_grant_arbiter.centre_beyond)
+	@! grep "FAIL  distance: .* counters registers" $(TARGETS_DIR)/fault_spares_centres.log || \
+	  { echo "$@: case spares_centres failed on the counter, whose centre is within the budget"; exit 1; }
+	$(call expect_failure,spares_unsized,$(SPARES_UNSIZED),FAIL  input: u_config_registers.select.0. is DFFHQNx1_ASAP7_75t_SL, which is in no LEF)
 	@echo "$@: the clean case passed and every other case failed as it must"
 
 # -----------------------------------------------------------------------------

@@ -8,7 +8,8 @@
 # grid elsewhere (sparse). Spares overlap the placed cells, which the spare
 # check does not look at. Each case is written as CASE.def with its cluster
 # file CASE_clusters.csv. The clean case must pass, every other case fails
-# on one item.
+# on one item. The centres case is a small DEF of its own, written for the
+# budget given.
 
 import argparse
 import copy
@@ -24,12 +25,15 @@ ROW = 270
 LOW_KINDS = ("flop", "mux", "and2", "or2", "xor2")
 REGISTERS = re.compile(r"^(u_config_registers\.|u_grant_arbiter\.)")
 CASES = ("clean", "count", "lvt", "foreign_tie", "loaded_output", "unlisted", "cluster_missing")
+CENTRE_REGISTER = "SDFHx4_ASAP7_75t_R"
+NEAR_REGISTER = "DFFHQNx1_ASAP7_75t_SL"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--mix", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--budget", type=float, required=True, metavar="UM")
 arguments = parser.parse_args()
 
 # -----------------------------------------------------------------------------
@@ -41,6 +45,7 @@ with open(arguments.mix, newline="") as stream:
 
 inputs = {}
 outputs = {}
+widths = {}
 for path in arguments.lef:
     macro = pin = None
     with open(path) as stream:
@@ -49,14 +54,16 @@ for path in arguments.lef:
             if fields[:1] == ["MACRO"]:
                 macro = fields[1]
                 inputs[macro], outputs[macro] = [], []
+            elif fields[:1] == ["SIZE"] and macro and not pin:
+                widths[macro] = round(float(fields[1]) * 1000)
             elif fields[:1] == ["PIN"] and macro:
                 pin = fields[1]
             elif fields[:1] == ["DIRECTION"] and pin:
                 {"INPUT": inputs, "OUTPUT": outputs}.get(fields[1], {}).setdefault(macro, []).append(pin)
             elif fields[:1] == ["END"] and fields[1:2] == [pin]:
                 pin = None
-for kind, master, _ in mix:
-    if master not in inputs:
+for master in [master for _, master, _ in mix] + [CENTRE_REGISTER, NEAR_REGISTER]:
+    if master not in widths:
         sys.exit(f"spares_def: {master} is in no LEF")
 outputs["TIEHIx1_ASAP7_75t_R"] = ["H"]
 outputs["TIELOx1_ASAP7_75t_R"] = ["L"]
@@ -117,8 +124,7 @@ for i in range(int(die[0] / 1000 // SPARSE_PITCH) + 1):
 # Spares and tie nets
 # -----------------------------------------------------------------------------
 
-clusters = []
-for index, (x, y, zone) in enumerate(sites):
+def build_cluster(index, x, y, zone):
     label = f"c{index:02d}"
     spares = []
     slot = 0
@@ -147,7 +153,10 @@ for index, (x, y, zone) in enumerate(sites):
                 for pin in outputs[spare["master"]]:
                     extra[f"{spare['name']}_{pin}"] = [(spare["name"], pin)]
     nets.update(extra)
-    clusters.append({"label": label, "x": x, "y": y, "zone": zone, "spares": spares, "nets": nets})
+    return {"label": label, "x": x, "y": y, "zone": zone, "spares": spares, "nets": nets}
+
+
+clusters = [build_cluster(index, x, y, zone) for index, (x, y, zone) in enumerate(sites)]
 
 
 # -----------------------------------------------------------------------------
@@ -233,8 +242,58 @@ def write_case(case):
             stream.write(f"{cluster['label']},{cluster['x'] / 1000:.3f},{cluster['y'] / 1000:.3f},{cluster['zone']}\n")
 
 
+# -----------------------------------------------------------------------------
+# Centres case
+# -----------------------------------------------------------------------------
+
+# Every spare of one cluster shares an origin, and the registers sit on the
+# spares' row, so that the cell widths alone separate origin and centre
+# distances. The grant arbiter register east of the cluster is within the
+# budget by origins and beyond it by centres for every kind but the flop.
+# The counter to the west is beyond by origins and within by centres for
+# every kind.
+def write_centres():
+    register = widths[CENTRE_REGISTER]
+    narrowest = min(widths[master] for _, master, _ in mix)
+    widest = max(widths[master] for _, master, _ in mix)
+    if widest >= register:
+        sys.exit(f"spares_def: {CENTRE_REGISTER} is no wider than every spare")
+    budget = round(arguments.budget * 1000)
+    east = budget - (register - narrowest) // 4
+    west = budget + (register - widest) // 4
+    x = (west + 2000 + SITE - 1) // SITE * SITE
+    y = 1350
+    cluster = build_cluster(0, x, y, "dense")
+    for spare in cluster["spares"]:
+        spare["x"], spare["y"], spare["orient"] = x, y, "N"
+    registers = [("u_grant_arbiter.centre_beyond", CENTRE_REGISTER, x + east, y),
+                 ("u_config_registers.counter[0].centre_within", CENTRE_REGISTER, x - west, y),
+                 ("u_config_registers.select[0]", NEAR_REGISTER, x, y + 2 * ROW)]
+    width, height = x + east + register + 2000, y + 4 * ROW
+
+    components = [(spare["name"], spare["master"], spare["x"], spare["y"], spare["orient"])
+                  for spare in cluster["spares"]]
+    components += [(name, master, rx, ry, "N") for name, master, rx, ry in registers]
+    with open(os.path.join(arguments.out, "centres.def"), "w") as stream:
+        stream.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN centres ;\n"
+                     f"UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( {width} {height} ) ;\n")
+        stream.write(f"COMPONENTS {len(components)} ;\n")
+        for name, master, cx, cy, orient in components:
+            stream.write(f"    - {name} {master} + PLACED ( {cx} {cy} ) {orient} ;\n")
+        stream.write(f"END COMPONENTS\nNETS {len(cluster['nets'])} ;\n")
+        for net, connections in cluster["nets"].items():
+            pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+            stream.write(f"    - {net} {pins} + USE SIGNAL ;\n")
+        stream.write("END NETS\nEND DESIGN\n")
+    with open(os.path.join(arguments.out, "centres_clusters.csv"), "w") as stream:
+        stream.write(f"cluster,x_um,y_um,zone\nc00,{x / 1000:.3f},{y / 1000:.3f},dense\n")
+    print(f"spares_def: centres puts u_grant_arbiter.centre_beyond {east / 1000:.3f} um and "
+          f"u_config_registers.counter[0].centre_within {west / 1000:.3f} um from the spares by origins")
+
+
 os.makedirs(arguments.out, exist_ok=True)
 for case in CASES:
     write_case(case)
+write_centres()
 dense = sum(1 for cluster in clusters if cluster["zone"] == "dense")
-print(f"spares_def: {len(clusters)} clusters ({dense} dense), {len(CASES)} cases in {arguments.out}")
+print(f"spares_def: {len(clusters)} clusters ({dense} dense), {len(CASES) + 1} cases in {arguments.out}")

@@ -9,6 +9,7 @@ SIGNOFF_CFG := signoff/injection_arbiter.toml
 ECO1_CFG    := signoff/injection_arbiter_eco1.toml
 SPARES_CFG  := signoff/injection_arbiter_spares.toml
 ECO2_CFG    := signoff/injection_arbiter_eco2.toml
+COMPACT_CFG := signoff/injection_arbiter_compact.toml
 
 # Constraints, flow settings and grid of the releases. The 1 GHz grade runs
 # the same rules with its own.
@@ -19,8 +20,9 @@ FLOW_PLACE_GP_EXTRA ?=
 
 .PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check \
         signoff-eco1 signoff-own-eco1 signoff-front-eco1 signoff-grade signoff-own-grade signoff-front-grade \
-        signoff-spares signoff-own-spares signoff-eco2 signoff-own-eco2 signoff-front-eco2
-all: eco eco1 grade spares eco2
+        signoff-spares signoff-own-spares signoff-eco2 signoff-own-eco2 signoff-front-eco2 \
+        signoff-compact signoff-own-compact signoff-front-compact
+all: eco eco1 grade spares eco2 compact
 
 include platform/platform.mk
 include eco/eco1.mk
@@ -34,6 +36,7 @@ include flow/eco1.mk
 include flow/spares.mk
 include flow/eco2.mk
 include flow/grade.mk
+include flow/compact.mk
 include flow/handoff.mk
 include tools/scan.mk
 include tools/bench.mk
@@ -75,17 +78,17 @@ signoff-front:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/front
 
 # Every level: release 1.0, which must still pass unchanged, ECO 1
-# (release 1.1), the 1 GHz grade, the spares (release 1.3) and ECO 2
-# (release 1.3.1), each with every check of the command, and then the
-# project's own checks on each layout. The five sign-off runs share the
-# machine, three threads each. The command's verdict is OPEN while
-# every miss stands in tb/pending or signoff/pending.
+# (release 1.1), the 1 GHz grade, the spares (release 1.3), ECO 2
+# (release 1.3.1) and the compact outline (release 1.4), each with every
+# check of the command, and then the project's own checks on each layout.
+# The six sign-off runs share the machine, two threads each. The command's
+# verdict is OPEN while every miss stands in tb/pending or signoff/pending.
 SIGNOFF_RUNS    := $(SIGNOFF_CFG):full $(ECO1_CFG):eco1_full $(GRADE_CFG):grade_full \
-                   $(SPARES_CFG):spares_full $(ECO2_CFG):eco2_full
-SIGNOFF_JOBS    := 5
-SIGNOFF_THREADS := 3
+                   $(SPARES_CFG):spares_full $(ECO2_CFG):eco2_full $(COMPACT_CFG):compact_full
+SIGNOFF_JOBS    := 6
+SIGNOFF_THREADS := 2
 
-signoff: eco eco1-sources eco1 grade spares eco2-sources eco2-synth eco2
+signoff: eco eco1-sources eco1 grade spares eco2-sources eco2-synth eco2 compact
 	@rm -f $(BUILD)/signoff_status.txt
 	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN bash -c \
 	  'config=$${0%%:*}; out=$${0#*:}; \
@@ -101,6 +104,7 @@ signoff: eco eco1-sources eco1 grade spares eco2-sources eco2-synth eco2
 	$(MAKE) --no-print-directory signoff-own-grade || failed="$$failed signoff-own-grade"; \
 	$(MAKE) --no-print-directory signoff-own-spares || failed="$$failed signoff-own-spares"; \
 	$(MAKE) --no-print-directory signoff-own-eco2 || failed="$$failed signoff-own-eco2"; \
+	$(MAKE) --no-print-directory signoff-own-compact || failed="$$failed signoff-own-compact"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no check failed outside the pending lists, and every own check passed; the verdicts are above"
 
@@ -214,6 +218,41 @@ signoff-eco2: eco2-sources eco2-synth eco2
 
 signoff-front-eco2: eco2-sources
 	signoff run $(ECO2_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/eco2_front
+
+# The checks of a new layout on the compact outline (release 1.4), run with
+# its settings: scan shift through every chain with FREEZE on one, scan
+# coverage, the four-state check of ECO 2's RTL, the floorplan check with the
+# level's band on the layout before the final fill, the remaining targets,
+# GDS layers, clock trees, the spares, the feed points against the level's
+# own file and the hand-off views against release 1.3.1's by name, direction,
+# layer and order. The checks that judge a metal-only change against
+# release 1.3 do not apply.
+OWN_CHECKS_COMPACT := "scan-shift SCAN_NETLIST=$(COMPACT_FINAL)/6_final.v SCAN_CHAINS=$(COMPACT_FINAL)/scan_chains.csv" \
+                      "scan-coverage SCAN_NETLIST=$(COMPACT_FINAL)/6_final.v SCAN_CHAINS=$(COMPACT_FINAL)/scan_chains.csv" \
+                      "check-floorplan PLACED_DEF=$(COMPACT_FINAL)/6_0_spares_unfilled.def" \
+                      "check-targets TARGETS_DEF=$(COMPACT_DEF)" \
+                      "check-gds-layers LAYERS_GDS=$(COMPACT_FINAL)/6_final.gds" \
+                      "report-clock-trees ROUTED_DEF=$(COMPACT_DEF) ROUTED_SPEF=$(COMPACT_FINAL)/6_final.spef" \
+                      "check-spares SPARES_FOLDER=$(COMPACT_FINAL)"
+
+signoff-own-compact: compact
+	@failed=""; \
+	for check in $(OWN_CHECKS_COMPACT); do \
+	  $(COMPACT_MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-eco2 || failed="$$failed xcheck-eco2"; \
+	$(MAKE) --no-print-directory power-sources-check-compact || failed="$$failed power-sources-check-compact"; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.4 || failed="$$failed handoff-check-1.4"; \
+	if [ -n "$$failed" ]; then echo "signoff-own-compact: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own-compact: every own check passed"
+
+# Release 1.4 alone
+signoff-compact: compact
+	signoff run $(COMPACT_CFG) -j 4 --out $(BUILD)/signoff/compact_full
+	$(MAKE) signoff-own-compact
+
+signoff-front-compact: eco2-sources
+	signoff run $(COMPACT_CFG) --only lock,design,bench --out $(BUILD)/signoff/compact_front
 
 # The same checks on the grade's layout, run with the grade's settings:
 # scan shift through every chain, floorplan settings, the remaining targets,

@@ -1622,20 +1622,21 @@ The three ``VDD`` points that drop out are release 1.1's top row at
 y = 107 um, above the lower die and the farthest from the memory row. The drop of each
 memory is estimated from release 1.3.1's sign-off (the same grid and
 memories as run 11), since each memory keeps its distance to each net's
-nearest feed column. The table gives that distance and release 1.3.1's
-drop at the memory.
+nearest feed column. The table gives that distance (from the memory's
+edge to the column, ``scripts/memory_drop.py``) and release 1.3.1's drop
+at the memory.
 
 ===============  ==========  ==========  =========  =========
 Memory           VDD column  VSS column  VDD drop   VSS drop
 ===============  ==========  ==========  =========  =========
-load_bank[0]     0.00 um     10.41 um    1.19%      1.77%
-state_bank[0]    2.99 um     3.63 um     2.10%      2.23%
-load_bank[1]     0.00 um     7.44 um     1.88%      2.45%
-state_bank[1]    0.01 um     6.60 um     1.93%      2.49%
-load_bank[2]     2.16 um     4.46 um     2.21%      2.48%
+load_bank[0]     0.00 um     10.44 um    1.19%      1.77%
+state_bank[0]    3.01 um     3.63 um     2.10%      2.23%
+load_bank[1]     0.00 um     7.46 um     1.88%      2.45%
+state_bank[1]    0.04 um     6.60 um     1.93%      2.49%
+load_bank[2]     2.16 um     4.48 um     2.21%      2.48%
 state_bank[2]    0.00 um     9.58 um     1.75%      2.56%
-load_bank[3]     5.13 um     1.48 um     2.25%      2.22%
-state_bank[3]    0.00 um     9.06 um     1.46%      1.95%
+load_bank[3]     5.13 um     1.51 um     2.25%      2.22%
+state_bank[3]    0.00 um     9.08 um     1.46%      1.95%
 ===============  ==========  ==========  =========  =========
 
 The memories draw 85 of the about 96 mA of each rail, and the cells' 11 mA

@@ -6,6 +6,9 @@ OPENROAD       ?= openroad
 EARLY_CONFIG   ?= signoff/injection_arbiter.toml
 EARLY_OUT      ?= build/signoff/early_place
 
+# Floorplan scripts of a level beyond the release's (the compact outline's)
+FLOW_FLOORPLAN_EXTRA ?=
+
 FLOW_WORK      ?= build/flow
 FLOW_RESULTS   ?= $(FLOW_WORK)/results/asap7_m7/injection_arbiter/base
 FLOW_STAMPS    := $(FLOW_WORK)/stamps
@@ -38,7 +41,7 @@ LAYOUT_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 FLOORPLAN_FILES := $(FLOW_CONFIG) flow/outline.tcl flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl \
-                   flow/memories.tcl $(FLOW_GRID) flow/feed_points.tcl \
+                   flow/memories.tcl $(FLOW_GRID) flow/feed_points.tcl $(FLOW_FLOORPLAN_EXTRA) \
                    $(SYNTH_NETLIST) $(SYNTH_SDC) \
                    $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl

@@ -79,8 +79,40 @@ foreach memory $memories {
   set halo [expr {$::env(MACRO_ROWS_HALO_X) + $keep_out}]
   lappend blocked [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
+# With SPARES_CONFIG_CHANNELS set to 1, a channel that holds a register of
+# the dense tiles' kinds (below) stays open to spares, so that an ECO on the
+# configuration access path finds them beside its registers.
+set dense_pattern {^u_config_registers\.(select|index|config_acknowledge|config_read_data|config_error|counter|grant_counter|counter_events)|^u_axi_lite_slave\.(config_|read_address|write_address)|^u_grant_arbiter\.grant[01]_valid}
+set config_channels [expr {[info exists ::env(SPARES_CONFIG_CHANNELS)] && $::env(SPARES_CONFIG_CHANNELS) eq "1"}]
+set open_channels {}
+set channel 0
 foreach {left right} $memories {
-  lappend blocked [list [lindex $left 2] 0.0 [lindex $right 0] [expr {[lindex $right 3] + $keep_out}]]
+  incr channel
+  set box [list [lindex $left 2] 0.0 [lindex $right 0] [expr {[lindex $right 3] + $keep_out}]]
+  if {$config_channels} {
+    set held 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || \
+          ![regexp $dense_pattern [string map {\\ ""} [$inst getName]]]} {
+        continue
+      }
+      set ibox [$inst getBBox]
+      set x [um [expr {([$ibox xMin] + [$ibox xMax]) / 2}]]
+      set y [um [expr {([$ibox yMin] + [$ibox yMax]) / 2}]]
+      if {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y <= [lindex $box 3]} {
+        set held 1
+        break
+      }
+    }
+    if {$held} {
+      lappend open_channels $channel
+      continue
+    }
+  }
+  lappend blocked $box
+}
+if {$config_channels} {
+  puts "Pin channels open to spares, holding configuration registers: [expr {[llength $open_channels] ? [join $open_channels {, }] : {none}}]"
 }
 
 set core [$block getCoreArea]
@@ -122,7 +154,6 @@ proc allowed {x y} {
 # Dense tiles hold a register of the configuration access path, a status
 # counter or its event register, or a grant valid register, which an ECO on
 # the registers or counters would touch.
-set dense_pattern {^u_config_registers\.(select|index|config_acknowledge|config_read_data|config_error|counter|grant_counter|counter_events)|^u_axi_lite_slave\.(config_|read_address|write_address)|^u_grant_arbiter\.grant[01]_valid}
 array set dense_tile {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]

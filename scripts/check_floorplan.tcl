@@ -94,6 +94,16 @@ while {[gets $config line] >= 0} {
 }
 close $config
 
+# A level whose area sets its outline gives its own band.
+if {[dict exists $settings FLOORPLAN_UTILIZATION_BAND]} {
+  set band [dict get $settings FLOORPLAN_UTILIZATION_BAND]
+  if {[llength $band] != 2 || ![string is double -strict [lindex $band 0]] || \
+      ![string is double -strict [lindex $band 1]] || [lindex $band 0] >= [lindex $band 1]} {
+    error "FLOORPLAN_UTILIZATION_BAND in $::env(CHECK_CONFIG) is '$band', not two ascending fractions"
+  }
+  lassign $band utilization_low utilization_high
+}
+
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   puts "Applying $::env(CHECK_CASE)"
   source $::env(CHECK_CASE)
@@ -473,9 +483,11 @@ while {[gets $sources line] >= 0} {
     set first($net_name) [list $x $y]
   }
   lassign $first($net_name) x0 y0
-  set gx [expr {fmod($x - $x0, $feed_pitch)}]
-  set gy [expr {fmod($y - $y0, $feed_pitch)}]
-  if {abs($gx) > 1e-6 || abs($gy) > 1e-6} {
+  # Distance to the nearest node, since a remainder can come out a hair
+  # under a whole pitch
+  set gx [expr {($x - $x0) / $feed_pitch}]
+  set gy [expr {($y - $y0) / $feed_pitch}]
+  if {abs($gx - round($gx)) * $feed_pitch > 1e-6 || abs($gy - round($gy)) * $feed_pitch > 1e-6} {
     lappend off_strap "$net_name $x $y off the grid"
   }
 }

@@ -42,6 +42,7 @@ include tools/scan.mk
 include tools/bench.mk
 include scripts/targets.mk
 include scripts/eco_checks.mk
+include scripts/compact_checks.mk
 include model/model.mk
 
 # -----------------------------------------------------------------------------

@@ -10,8 +10,8 @@
 # constraints, into its own folder. The newest is the default, and
 # HANDOFF_RELEASE names an older one to build and check its views as they
 # were handed off.
-HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1 1.3 1.3.1
-HANDOFF_RELEASE         := 1.3.1
+HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1 1.3 1.3.1 1.4
+HANDOFF_RELEASE         := 1.4
 
 HANDOFF_SOURCE_1.0      := $(ECO_RESULTS)/6_final
 HANDOFF_RTL_1.0         := rtl/$(DESIGN_TOP).sv
@@ -68,6 +68,21 @@ HANDOFF_PIN_ORDER_1.3.1   := $(FLOW_RESULTS)/pin_order.csv
 HANDOFF_DIR_1.3.1         := build/handoff_1.3.1
 HANDOFF_PREVIOUS_1.3.1    := 1.3
 
+# Release 1.4, release 1.3.1's function laid out anew from RTL in the
+# compact outline. Its ports keep release 1.3.1's edges, layers and order,
+# but the outline, pin positions and feed points are new, so its pins are
+# compared with release 1.3.1's by order along each edge, its supply pins by
+# its own feed points and its obstructions by its own DEF outline.
+HANDOFF_SOURCE_1.4        := $(COMPACT_FINAL)/6_final
+HANDOFF_RTL_1.4           := $(HANDOFF_RTL_1.3.1)
+HANDOFF_CONFIG_1.4        := signoff/injection_arbiter_compact.toml
+HANDOFF_CONSTRAINTS_1.4   := constraints
+HANDOFF_PIN_ORDER_1.4     := $(COMPACT_RESULTS)/pin_order.csv
+HANDOFF_DIR_1.4           := build/handoff_1.4
+HANDOFF_PREVIOUS_1.4      := 1.3.1
+HANDOFF_BY_ORDER_1.4      := yes
+HANDOFF_FEED_POINTS_1.4   := signoff/power_sources_compact.toml
+
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not one of $(HANDOFF_RELEASES))
 endif
@@ -101,9 +116,12 @@ HANDOFF_SDC          := $(HANDOFF_WORK)/func_views.sdc
 # views.
 HANDOFF_PREVIOUS       := $(HANDOFF_PREVIOUS_$(HANDOFF_RELEASE))
 HANDOFF_SAME           := $(HANDOFF_SAME_$(HANDOFF_RELEASE))
+HANDOFF_BY_ORDER       := $(HANDOFF_BY_ORDER_$(HANDOFF_RELEASE))
+HANDOFF_FEED_POINTS    := $(HANDOFF_FEED_POINTS_$(HANDOFF_RELEASE))
 HANDOFF_PREVIOUS_STEM  := $(HANDOFF_DIR_$(HANDOFF_PREVIOUS))/$(DESIGN_TOP)
 HANDOFF_PREVIOUS_VIEWS := $(if $(HANDOFF_PREVIOUS),$(if $(HANDOFF_SAME),handoff,$(HANDOFF_PREVIOUS_STEM).lef \
-                            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREVIOUS_STEM)_$(corner).lib)))
+                            $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREVIOUS_STEM)_$(corner).lib)$(if \
+                            $(HANDOFF_BY_ORDER), $(HANDOFF_PREVIOUS_STEM)_pin_order.csv)))
 
 HANDOFF_TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES), \
                             $(HANDOFF_STEM)_$(mode)_setup_$(HANDOFF_SETUP_CORNER).rpt \
@@ -286,9 +304,20 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --top $(DESIGN_TOP) --rtl $(H
                   --hold-libraries $(HANDOFF_LIBS_$(HANDOFF_HOLD_CORNER)) \
                   --timing-tool "$(PNR_RUN)" --sdc-script scripts/check_handoff_sdc.tcl \
                   --threads $(TOOL_THREADS) --work $(HANDOFF_WORK)/check
-HANDOFF_COMPARE = $(strip $(PYTHON) scripts/compare_release.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \
+HANDOFF_COMPARE = $(if $(HANDOFF_BY_ORDER),$(HANDOFF_COMPARE_ORDER),$(HANDOFF_COMPARE_SHAPES))
+HANDOFF_COMPARE_SHAPES = $(strip $(PYTHON) scripts/compare_release.py --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \
                     --release $(HANDOFF_RELEASE) --previous $(HANDOFF_PREVIOUS) \
                     --previous-views $(HANDOFF_DIR_$(HANDOFF_PREVIOUS)) $(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)))
+
+# A release laid out anew is compared with the one before by pin order:
+# signal pins by name, direction, use, layer, edge and order along the edge,
+# the pin order file by edge, layer and order, the outline and obstructions
+# by its own DEF, the supply pins by its own feed points, and the Liberty
+# pins by name and direction.
+HANDOFF_COMPARE_ORDER = $(PYTHON) scripts/check_handoff.py order --top $(DESIGN_TOP) --corners $(HANDOFF_CORNERS) \
+                          --release $(HANDOFF_RELEASE) --previous $(HANDOFF_PREVIOUS) \
+                          --previous-views $(HANDOFF_DIR_$(HANDOFF_PREVIOUS)) --def $(HANDOFF_DEF) \
+                          --previous-def $(HANDOFF_SOURCE_$(HANDOFF_PREVIOUS)).def --feed-points $(HANDOFF_FEED_POINTS)
 
 # The grade's grid has other M7 straps and M5 straps over the memories, so
 # its supply pins are held to release 1.1's feed points instead of its
@@ -335,11 +364,27 @@ define handoff_fault
 	  { cat $(HANDOFF_FAULT)/$(1).log; echo "$@: case $(1) failed, but not on '$(3)'"; exit 1; }
 endef
 
+# Supply shapes that the cases break, on the release's own grid: a VDD strap
+# with the share of the VDD feed points that it carries, a VSS strap with
+# its share, and a VSS feed point
+HANDOFF_FAULT_VDD_STRAP  := 29
+HANDOFF_FAULT_VDD_POINTS := 4 of 16
+HANDOFF_FAULT_VSS_STRAP  := 14
+HANDOFF_FAULT_VSS_POINTS := 4 of 20
+HANDOFF_FAULT_VSS_POINT  := 14.000 2.000
+
+ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_FAULT_VDD_STRAP  := 21.944
+HANDOFF_FAULT_VDD_POINTS := 3 of 13
+HANDOFF_FAULT_VSS_STRAP  := 6.944
+HANDOFF_FAULT_VSS_POINT  := 6.944 2.000
+endif
+
 # Each case replaces one view with a bad one:
 #   pin_removed      the SS Liberty without one output pin
 #   fast_as_slow     an FF view with the slow clock-to-output (the SS view itself)
 #   database_cut     a routed database cut short
-#   supply_pin_gone  a LEF whose VDD pin has lost the strap of four feed points
+#   supply_pin_gone  a LEF whose VDD pin has lost a strap with its feed points
 #   sdc_project      the project's functional SDC, which sources the helper
 #   stack_edited     a stack script that differs from the project's
 #   report_cut       a setup report without its summary
@@ -357,6 +402,19 @@ endef
 # and, where every view must equal the previous release's:
 #   view_changed         a TT SPEF with one more line
 #   report_changed       a VSS drop report with one more line
+# A release compared by pin order keeps none of the previous release's
+# positions, so it runs these in place of the cases against the previous
+# release, against its own feed points and DEF outline and the previous
+# release's order:
+#   feed_strap_moved     a LEF whose VSS strap at the first feed column is 1 um east
+#   feed_point_shorted   a LEF with a VDD shape over the first VSS feed point
+#   ack_pin_layer        a LEF with ack_valid on M4 instead of M5
+#   m3_obstruction_cut   a LEF without the M3 obstruction over the L's upper arm
+#   lef_pins_swapped     a LEF with req_valid[0] and req_data[0] swapped on the west edge
+#   lef_obstruction_cut  a LEF without the M7 obstruction over the L's upper arm
+#   liberty_pin_dropped  the SS Liberty without one output pin
+#   pin_order_swapped    a pin order file with the same two pins swapped
+#   lef_size_stale       a LEF with the previous release's SIZE
 handoff-check-fault: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-previous)
 	$(call handoff_fault,pin_removed,rm $(HANDOFF_FAULT)/pin_removed/$(DESIGN_TOP)_ss.lib && \
 	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
@@ -366,8 +424,8 @@ handoff-check-fault: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-pre
 	$(call handoff_fault,database_cut,rm $(HANDOFF_FAULT)/database_cut/$(DESIGN_TOP).odb && \
 	  head -c 1000000 $(HANDOFF_DATABASE) > $(HANDOFF_FAULT)/database_cut/$(DESIGN_TOP).odb,FAIL  routed database: differs from)
 	$(call handoff_fault,supply_pin_gone,rm $(HANDOFF_FAULT)/supply_pin_gone/$(DESIGN_TOP).lef && \
-	  awk -f tests/cases/handoff_lef_strap_removed.awk $(HANDOFF_STEM).lef \
-	  > $(HANDOFF_FAULT)/supply_pin_gone/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 4 of 16 VDD feed points on no M7 shape of its pin)
+	  awk -v x=$(HANDOFF_FAULT_VDD_STRAP) -f tests/cases/handoff_lef_strap_removed.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/supply_pin_gone/$(DESIGN_TOP).lef,FAIL  LEF supply pins: $(HANDOFF_FAULT_VDD_POINTS) VDD feed points on no M7 shape of its pin)
 	$(call handoff_fault,sdc_project,ln -sfn $(abspath $(HANDOFF_CONSTRAINTS)/func.sdc) \
 	  $(HANDOFF_FAULT)/sdc_project/$(DESIGN_TOP)_func.sdc,FAIL  SDC func standard: .*source)
 	$(call handoff_fault,stack_edited,rm $(HANDOFF_FAULT)/stack_edited/derive_stack.py && \
@@ -378,13 +436,45 @@ handoff-check-fault: handoff $(HANDOFF_RTL) $(if $(HANDOFF_PREVIOUS),handoff-pre
 	  > $(HANDOFF_FAULT)/report_cut/$(DESIGN_TOP)_func_setup_$(HANDOFF_SETUP_CORNER).rpt,FAIL  timing func setup $(HANDOFF_SETUP_CORNER): no summary)
 	$(call handoff_fault,ir_picture_cut,rm $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png && \
 	  head -c 2000 $(HANDOFF_STEM)_ir_VDD.png > $(HANDOFF_FAULT)/ir_picture_cut/$(DESIGN_TOP)_ir_VDD.png,FAIL  IR VDD picture: can't be read)
+ifneq ($(HANDOFF_BY_ORDER),)
+	$(call handoff_fault,feed_strap_moved,rm $(HANDOFF_FAULT)/feed_strap_moved/$(DESIGN_TOP).lef && \
+	  awk -v x=$(HANDOFF_FAULT_VSS_STRAP) -f tests/cases/handoff_lef_feed_strap_moved.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/feed_strap_moved/$(DESIGN_TOP).lef,FAIL  LEF supply pins: $(HANDOFF_FAULT_VSS_POINTS) VSS feed points on no M7 shape of VSS in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
+	$(call handoff_fault,feed_point_shorted,rm $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef && \
+	  awk -v x=$(word 1,$(HANDOFF_FAULT_VSS_POINT)) -v y=$(word 2,$(HANDOFF_FAULT_VSS_POINT)) \
+	  -f tests/cases/handoff_lef_feed_point_shorted.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 1 of [0-9]* VSS feed points on a shape of another supply pin in $(HANDOFF_RELEASE) ($(HANDOFF_FAULT_VSS_POINT) on VDD),$(HANDOFF_COMPARE))
+	$(call handoff_fault,ack_pin_layer,rm $(HANDOFF_FAULT)/ack_pin_layer/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_ack_pin_layer.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/ack_pin_layer/$(DESIGN_TOP).lef,FAIL  LEF pins: 1 on another layer than in $(HANDOFF_PREVIOUS) .ack_valid: M4$(COMMA) in $(HANDOFF_PREVIOUS) M5,$(HANDOFF_COMPARE))
+	$(call handoff_fault,m3_obstruction_cut,rm $(HANDOFF_FAULT)/m3_obstruction_cut/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_m3_obstruction_removed.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/m3_obstruction_cut/$(DESIGN_TOP).lef,FAIL  LEF obstructions: the L of the DEF outline open on M3,$(HANDOFF_COMPARE))
+	$(call handoff_fault,lef_pins_swapped,rm $(HANDOFF_FAULT)/lef_pins_swapped/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_pins_swapped.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/lef_pins_swapped/$(DESIGN_TOP).lef,FAIL  LEF pins: order along west differs from $(HANDOFF_PREVIOUS) at 2 of [0-9]* places,$(HANDOFF_COMPARE))
+	$(call handoff_fault,lef_obstruction_cut,rm $(HANDOFF_FAULT)/lef_obstruction_cut/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_obstruction_removed.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/lef_obstruction_cut/$(DESIGN_TOP).lef,FAIL  LEF obstructions: the L of the DEF outline open on M7,$(HANDOFF_COMPARE))
+	$(call handoff_fault,liberty_pin_dropped,rm $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib && \
+	  awk -f tests/cases/handoff_liberty_pin_removed.awk $(HANDOFF_STEM)_ss.lib \
+	  > $(HANDOFF_FAULT)/liberty_pin_dropped/$(DESIGN_TOP)_ss.lib,FAIL  Liberty ss pins: 1 of $(HANDOFF_PREVIOUS)'s missing (grant0_valid),$(HANDOFF_COMPARE))
+	$(call handoff_fault,pin_order_swapped,rm $(HANDOFF_FAULT)/pin_order_swapped/$(DESIGN_TOP)_pin_order.csv && \
+	  awk -f tests/cases/handoff_pin_order_swapped.awk $(HANDOFF_STEM)_pin_order.csv \
+	  > $(HANDOFF_FAULT)/pin_order_swapped/$(DESIGN_TOP)_pin_order.csv,FAIL  pin order: order along west differs from $(HANDOFF_PREVIOUS) at 2 of [0-9]* places,$(HANDOFF_COMPARE))
+	$(call handoff_fault,lef_size_stale,rm $(HANDOFF_FAULT)/lef_size_stale/$(DESIGN_TOP).lef && \
+	  awk -f tests/cases/handoff_lef_size_stale.awk $(HANDOFF_PREVIOUS_STEM).lef $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/lef_size_stale/$(DESIGN_TOP).lef,FAIL  LEF outline: SIZE [0-9.]* x [0-9.]* um$(COMMA) the DEF's box,$(HANDOFF_COMPARE))
+	@echo "$@: all seventeen cases failed as they must"
+else
 ifneq ($(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)),)
 	$(call handoff_fault,feed_strap_moved,rm $(HANDOFF_FAULT)/feed_strap_moved/$(DESIGN_TOP).lef && \
-	  awk -f tests/cases/handoff_lef_feed_strap_moved.awk $(HANDOFF_STEM).lef \
-	  > $(HANDOFF_FAULT)/feed_strap_moved/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 4 of 20 VSS feed points on no M7 shape of VSS in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
+	  awk -v x=$(HANDOFF_FAULT_VSS_STRAP) -f tests/cases/handoff_lef_feed_strap_moved.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/feed_strap_moved/$(DESIGN_TOP).lef,FAIL  LEF supply pins: $(HANDOFF_FAULT_VSS_POINTS) VSS feed points on no M7 shape of VSS in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
 	$(call handoff_fault,feed_point_shorted,rm $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef && \
-	  awk -f tests/cases/handoff_lef_feed_point_shorted.awk $(HANDOFF_STEM).lef \
-	  > $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 1 of 20 VSS feed points on a shape of another supply pin in $(HANDOFF_RELEASE) (14.000 2.000 on VDD),$(HANDOFF_COMPARE))
+	  awk -v x=$(word 1,$(HANDOFF_FAULT_VSS_POINT)) -v y=$(word 2,$(HANDOFF_FAULT_VSS_POINT)) \
+	  -f tests/cases/handoff_lef_feed_point_shorted.awk $(HANDOFF_STEM).lef \
+	  > $(HANDOFF_FAULT)/feed_point_shorted/$(DESIGN_TOP).lef,FAIL  LEF supply pins: 1 of 20 VSS feed points on a shape of another supply pin in $(HANDOFF_RELEASE) ($(HANDOFF_FAULT_VSS_POINT) on VDD),$(HANDOFF_COMPARE))
 	$(call handoff_fault,ack_pin_moved,rm $(HANDOFF_FAULT)/ack_pin_moved/$(DESIGN_TOP).lef && \
 	  awk -f tests/cases/handoff_lef_ack_pin_moved.awk $(HANDOFF_STEM).lef \
 	  > $(HANDOFF_FAULT)/ack_pin_moved/$(DESIGN_TOP).lef,FAIL  LEF pins: [0-9]* of [0-9]* differ from $(HANDOFF_PREVIOUS) .*ack_valid: M5 121.920 61.590 121.944 61.830 in $(HANDOFF_RELEASE),$(HANDOFF_COMPARE))
@@ -411,4 +501,5 @@ endif
 	@echo "$@: all $(if $(HANDOFF_SAME),seventeen,$(if $(HANDOFF_COMPARE_OPTIONS_$(HANDOFF_RELEASE)),fifteen,eleven)) cases failed as they must"
 else
 	@echo "$@: all eight cases failed as they must"
+endif
 endif

@@ -611,6 +611,321 @@ def read_png(path):
 
 
 # -----------------------------------------------------------------------------
+# Pins by edge and order
+# -----------------------------------------------------------------------------
+
+# Edges of the pin order file and the coordinate along each
+EDGE_AXES = {"west": 1, "east": 1, "notch_x": 1, "south": 0, "north": 0, "notch_y": 0}
+
+
+def outline_edges(points):
+    """Return (name, axis along the edge, position across it, low, high) of each edge of the outline.
+
+    An edge on the bounding box is named by its side, one inside it is the
+    notch's: notch_x if vertical, notch_y if horizontal."""
+    x_min, y_min, x_max, y_max = bounding_box(points)
+    edges = []
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        if x1 == x2:
+            name = "west" if x1 == x_min else "east" if x1 == x_max else "notch_x"
+            edges.append((name, 1, x1, min(y1, y2), max(y1, y2)))
+        elif y1 == y2:
+            name = "south" if y1 == y_min else "north" if y1 == y_max else "notch_y"
+            edges.append((name, 0, y1, min(x1, x2), max(x1, x2)))
+    return edges
+
+
+def notch_corners(points):
+    """Corners of the bounding box that the notch takes, by compass name."""
+    x_min, y_min, x_max, y_max = bounding_box(points)
+    corners = set()
+    for left, low, right, high in notch_rectangles(points):
+        vertical = "north" if abs(high - y_max) < POSITION_TOLERANCE_UM else \
+            "south" if abs(low - y_min) < POSITION_TOLERANCE_UM else ""
+        horizontal = "east" if abs(right - x_max) < POSITION_TOLERANCE_UM else \
+            "west" if abs(left - x_min) < POSITION_TOLERANCE_UM else ""
+        if vertical and horizontal:
+            corners.add(vertical + horizontal)
+    return sorted(corners)
+
+
+def lef_pin_places(macro, outline):
+    """Return {signal pin: (edge, layers, position along the edge)} and the pins on no edge or on several."""
+    edges = outline_edges(outline)
+    places = {}
+    stray = set()
+    for name, pin in macro["pins"].items():
+        if pin["use"] in SUPPLY_PINS.values():
+            continue
+        found = set()
+        centres = []
+        for layer, shape in pin["shapes"]:
+            for edge, axis, position, low, high in edges:
+                across = 1 - axis
+                if shape[across] - POSITION_TOLERANCE_UM <= position <= shape[across + 2] + POSITION_TOLERANCE_UM and \
+                        low - POSITION_TOLERANCE_UM <= shape[axis] and shape[axis + 2] <= high + POSITION_TOLERANCE_UM:
+                    found.add(edge)
+                    centres.append((shape[axis] + shape[axis + 2]) / 2)
+        if len(found) != 1:
+            stray.add(name)
+            continue
+        layers = "/".join(sorted({layer for layer, _ in pin["shapes"]}))
+        places[name] = (found.pop(), layers, sum(centres) / len(centres))
+    return places, stray
+
+
+def on_shape(layer, x, y, shapes):
+    """True if the point lies on one of the (layer, rectangle) shapes, edges included."""
+    return any(shape_layer == layer and
+               shape[0] - POSITION_TOLERANCE_UM <= x <= shape[2] + POSITION_TOLERANCE_UM and
+               shape[1] - POSITION_TOLERANCE_UM <= y <= shape[3] + POSITION_TOLERANCE_UM
+               for shape_layer, shape in shapes)
+
+
+def read_pin_order(path):
+    """Return {port: (edge, layer, position along the edge)} of a pin order file."""
+    with open(path) as file:
+        rows = [line.strip().split(",") for line in file if line.strip()]
+    if not rows or rows[0] != ["port", "edge", "layer", "x_um", "y_um"]:
+        raise ValueError(f"columns {','.join(rows[0]) if rows else 'none'}")
+    places = {}
+    for port, edge, layer, x, y in rows[1:]:
+        if edge not in EDGE_AXES:
+            raise ValueError(f"{port} on edge {edge}")
+        if port in places:
+            raise ValueError(f"{port} listed twice")
+        places[port] = (edge, layer, (float(x), float(y))[EDGE_AXES[edge]])
+    return places
+
+
+def edge_orders(places):
+    orders = {}
+    for name, (edge, _, position) in places.items():
+        orders.setdefault(edge, []).append((position, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in orders.items()}
+
+
+def compare_order(places, before, label):
+    """Return the faults of pins placed otherwise than in the previous release: names, edges, layers and order."""
+    faults = []
+    missing, extra = set(before) - set(places), set(places) - set(before)
+    common = set(places) & set(before)
+    if missing:
+        faults.append(f"{len(missing)} of {label}'s missing ({listing(missing)})")
+    if extra:
+        faults.append(f"{len(extra)} not in {label} ({listing(extra)})")
+    for index, kind in ((0, "edge"), (1, "layer")):
+        changed = sorted(name for name in common if places[name][index] != before[name][index])
+        if changed:
+            faults.append(f"{len(changed)} on another {kind} than in {label} ("
+                          + ", ".join(f"{name}: {places[name][index]}, in {label} {before[name][index]}"
+                                      for name in changed[:3]) + (", ..." if len(changed) > 3 else "") + ")")
+    orders, previous_orders = edge_orders(places), edge_orders(before)
+    for edge in sorted(orders):
+        mine = [name for name in orders[edge] if name in common and before[name][0] == edge]
+        theirs = [name for name in previous_orders.get(edge, []) if name in common and places[name][0] == edge]
+        differing = [index for index, (first, second) in enumerate(zip(mine, theirs)) if first != second]
+        if differing:
+            first = differing[0]
+            faults.append(f"order along {edge} differs from {label} at {len(differing)} of {len(mine)} places "
+                          f"(place {first + 1}: {mine[first]}, in {label} {theirs[first]})")
+    return faults
+
+
+def edge_summary(places):
+    counts = {}
+    for edge, layers, _ in places.values():
+        counts.setdefault(edge, {}).setdefault(layers, 0)
+        counts[edge][layers] += 1
+    return ", ".join(f"{sum(layers.values())} on {edge} ({'/'.join(sorted(layers))})"
+                     for edge, layers in sorted(counts.items(), key=lambda item: -sum(item[1].values())))
+
+
+def compare_by_order(argv):
+    """Compare a release laid out anew with the previous release: pins by name, direction, layer, edge and
+    order, the outline and obstructions by the release's own DEF, the supply pins by its own feed points."""
+    parser = argparse.ArgumentParser(prog="check_handoff.py order")
+    parser.add_argument("--views", required=True, help="hand-off folder of the release")
+    parser.add_argument("--previous-views", required=True, help="hand-off folder of the previous release")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--previous", required=True, help="name of the previous release")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the release, for its outline")
+    parser.add_argument("--previous-def", required=True, help="routed DEF of the previous release")
+    parser.add_argument("--feed-points", required=True, help="the release's own feed points")
+    arguments = parser.parse_args(argv)
+
+    results = []
+
+    def result(ok, name, detail):
+        results.append(ok)
+        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+
+    label = arguments.previous
+    lef, previous_lef = (os.path.join(folder, f"{arguments.top}.lef")
+                         for folder in (arguments.views, arguments.previous_views))
+    print(f"Release {arguments.release} against {label} by pin order: {lef} and {previous_lef}")
+
+    # Abstracts and outlines
+    items = ["LEF outline", "LEF pins", "LEF supply pins", "LEF obstructions"]
+    try:
+        outline = read_def_outline(arguments.def_path)
+        previous_outline = read_def_outline(arguments.previous_def)
+        macro = read_lef_macro(lef)
+        previous = read_lef_macro(previous_lef)
+        feed_points = read_configuration(arguments.feed_points).get("power", {}).get("sources", {})
+        if not feed_points:
+            raise ValueError(f"no feed points in {arguments.feed_points}")
+    except (OSError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
+        for name in items:
+            result(False, name, f"can't be compared ({error})")
+    else:
+        # Outline
+        faults = []
+        box, previous_box = bounding_box(outline), bounding_box(previous_outline)
+        size = macro["size"] or (0.0, 0.0)
+        if abs(size[0] - (box[2] - box[0])) > POSITION_TOLERANCE_UM or \
+                abs(size[1] - (box[3] - box[1])) > POSITION_TOLERANCE_UM:
+            faults.append(f"SIZE {size[0]:.3f} x {size[1]:.3f} um, the DEF's box "
+                          f"{box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um")
+        edges = sorted({edge[0] for edge in outline_edges(outline)})
+        previous_edges = sorted({edge[0] for edge in outline_edges(previous_outline)})
+        if edges != previous_edges:
+            faults.append(f"edges {', '.join(edges)}, in {label} {', '.join(previous_edges)}")
+        corners, previous_corners = notch_corners(outline), notch_corners(previous_outline)
+        if corners != previous_corners:
+            faults.append(f"notch at {', '.join(corners) or 'no corner'}, in {label} "
+                          f"{', '.join(previous_corners) or 'no corner'}")
+
+        def shape(points, box):
+            notch = notch_rectangles(points)
+            area = sum((right - left) * (high - low) for left, low, right, high in slab_rectangles(points))
+            return (f"{box[2] - box[0]:.3f} x {box[3] - box[1]:.3f} um with a notch of "
+                    + ", ".join(f"{right - left:.3f} x {high - low:.3f} um" for left, low, right, high in notch)
+                    + f", {area:.0f} um2"), area
+
+        (text, area), (previous_text, previous_area) = shape(outline, box), shape(previous_outline, previous_box)
+        result(not faults, "LEF outline", "; ".join(faults) or
+               f"LEF size and die of the DEF, {text}, notch at the {', '.join(corners)} as in {label}, "
+               f"{area / previous_area:.1%} of {label}'s {previous_text}")
+
+        # Signal pins by edge and order
+        places, stray = lef_pin_places(macro, outline)
+        previous_places, previous_stray = lef_pin_places(previous, previous_outline)
+        faults = compare_order(places, previous_places, label)
+        for pins, name in ((stray, arguments.release), (previous_stray, label)):
+            if pins:
+                faults.insert(0, f"{len(pins)} on no edge or on several of {name}'s outline ({listing(pins)})")
+        turned = sorted(name for name in set(places) & set(previous_places)
+                        if (macro["pins"][name]["direction"], macro["pins"][name]["use"]) !=
+                        (previous["pins"][name]["direction"], previous["pins"][name]["use"]))
+        if turned:
+            faults.append(f"{len(turned)} with another direction or use than in {label} ({listing(turned)})")
+        result(not faults, "LEF pins", "; ".join(faults) or
+               f"{len(places)} signal pins by name, direction, use, layer, edge and order as in {label}: "
+               + edge_summary(places))
+
+        # Supply pins on the release's own feed points
+        faults = []
+        figures = []
+        for rail, points in feed_points.items():
+            pin = macro["pins"].get(rail)
+            before = previous["pins"].get(rail)
+            if pin is None or pin["use"] not in SUPPLY_PINS.values():
+                faults.append(f"no supply pin {rail}")
+                continue
+            if before is None or (pin["direction"], pin["use"]) != (before["direction"], before["use"]):
+                faults.append(f"{rail} has another direction or use than in {label}")
+            others = {other: other_pin["shapes"] for other, other_pin in macro["pins"].items()
+                      if other != rail and other_pin["use"] in SUPPLY_PINS.values()}
+            off = [f"{x:.3f} {y:.3f}" for layer, x, y in points if not on_shape(layer, x, y, pin["shapes"])]
+            shorted = [f"{x:.3f} {y:.3f} on {'/'.join(sorted(touched))}" for layer, x, y in points
+                       for touched in [{other for other, shapes in others.items() if on_shape(layer, x, y, shapes)}]
+                       if touched]
+            layers = "/".join(sorted({layer for layer, _, _ in points}))
+            if off:
+                faults.append(f"{len(off)} of {len(points)} {rail} feed points on no {layers} shape of {rail} "
+                              f"in {arguments.release} ({listing(off)})")
+            if shorted:
+                faults.append(f"{len(shorted)} of {len(points)} {rail} feed points on a shape of another supply "
+                              f"pin in {arguments.release} ({listing(shorted, 3)})")
+            widths = sorted({round(min(rectangle[2] - rectangle[0], rectangle[3] - rectangle[1]), 3)
+                             for layer, rectangle in pin["shapes"] if layer in layers.split("/")})
+            figures.append(f"{len(points)} {rail} on {len(pin['shapes'])} shapes "
+                           f"({layers} widths {', '.join(f'{width:.3f}' for width in widths)} um)")
+        result(not faults, "LEF supply pins", "; ".join(faults) or
+               f"every feed point of {arguments.feed_points} on a shape of its own pin and on none of the "
+               f"other, pins as in {label}: " + ", ".join(figures))
+
+        # Obstructions over the release's own L
+        faults = []
+        body = slab_rectangles(outline)
+        notch = notch_rectangles(outline)
+        layers = sorted({layer for layer, _ in macro["obstructions"]})
+        previous_layers = sorted({layer for layer, _ in previous["obstructions"]})
+        if set(previous_layers) - set(layers):
+            faults.append(f"no obstruction on {', '.join(sorted(set(previous_layers) - set(layers)))}, "
+                          f"which {label} obstructs")
+        if set(layers) - set(previous_layers):
+            faults.append(f"obstructions on {', '.join(sorted(set(layers) - set(previous_layers)))}, "
+                          f"which {label} leaves free")
+        open_layers = [layer for layer in layers
+                       if not covers([shape for name, shape in macro["obstructions"] if name == layer], body)]
+        beyond = sorted({layer for layer, shape in macro["obstructions"]
+                         if any(overlap(shape, part) for part in notch) or
+                         shape[0] < box[0] - POSITION_TOLERANCE_UM or shape[1] < box[1] - POSITION_TOLERANCE_UM or
+                         shape[2] > box[2] + POSITION_TOLERANCE_UM or shape[3] > box[3] + POSITION_TOLERANCE_UM})
+        if open_layers:
+            faults.append(f"the L of the DEF outline open on {', '.join(open_layers)}")
+        if beyond:
+            faults.append(f"obstructions outside the L of the DEF outline on {', '.join(beyond)}")
+        result(not faults, "LEF obstructions", "; ".join(faults) or
+               f"{len(macro['obstructions'])} shapes on {len(layers)} layers, the layers of {label}, each "
+               f"covering the L of the DEF outline and nothing outside it")
+
+    # Pin order files
+    try:
+        places = read_pin_order(os.path.join(arguments.views, f"{arguments.top}_pin_order.csv"))
+        previous_places = read_pin_order(os.path.join(arguments.previous_views, f"{arguments.top}_pin_order.csv"))
+    except (OSError, ValueError) as error:
+        result(False, "pin order", f"can't be compared ({error})")
+    else:
+        faults = compare_order(places, previous_places, label)
+        result(not faults, "pin order", "; ".join(faults) or
+               f"{len(places)} ports by edge, layer and order as in {label}: {edge_summary(places)}")
+
+    # Liberty pins per corner
+    for corner in arguments.corners:
+        name = f"Liberty {corner} pins"
+        try:
+            found = []
+            for folder in (arguments.views, arguments.previous_views):
+                library = read_liberty(os.path.join(folder, f"{arguments.top}_{corner}.lib"))
+                pins = liberty_pins(library, liberty_cell(library, arguments.top)[1])
+                found.append({pin: direction for pin, (direction, _) in pins.items()})
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            result(False, name, f"can't be compared ({error})")
+            continue
+        pins, before = found
+        faults = []
+        if set(before) - set(pins):
+            faults.append(f"{len(set(before) - set(pins))} of {label}'s missing ({listing(set(before) - set(pins))})")
+        if set(pins) - set(before):
+            faults.append(f"{len(set(pins) - set(before))} not in {label} ({listing(set(pins) - set(before))})")
+        turned = {pin for pin in set(pins) & set(before) if pins[pin] != before[pin]}
+        if turned:
+            faults.append(f"{len(turned)} with another direction ({listing(turned)})")
+        if not pins:
+            faults.append("no pin")
+        result(not faults, name, "; ".join(faults) or f"{len(pins)} pins, names and directions as in {label}")
+
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if results and all(results) else 1
+
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -1028,4 +1343,4 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(compare_by_order(sys.argv[2:]) if sys.argv[1:2] == ["order"] else main())

@@ -1,10 +1,13 @@
 # =============================================================================
-# handoff_lef_feed_strap_moved.awk    LEF copy with the VSS strap at 14 um moved
+# handoff_lef_feed_strap_moved.awk    LEF copy with one VSS strap moved
 # =============================================================================
 
-# The M7 strap through the four VSS feed points at x = 14 um moves 1 um east,
-# off its feed points and onto no VDD strap.
+# The M7 strap through the VSS feed points at x um (14 unless -v x= gives
+# another) moves 1 um east, off its feed points and onto no VDD strap.
 BEGIN {
+  if (x == "") {
+    x = 14
+  }
   shift_um = 1.0
 }
 
@@ -20,7 +23,7 @@ in_pin && $1 == "LAYER" {
   layer = $2
 }
 
-in_pin && layer == "M7" && $1 == "RECT" && $2 + 0 < 14 && $4 + 0 > 14 {
+in_pin && layer == "M7" && $1 == "RECT" && $2 + 0 < x + 0 && $4 + 0 > x + 0 {
   printf "        RECT  %.3f %.3f %.3f %.3f ;\n", $2 + shift_um, $3, $4 + shift_um, $5
   moved++
   next
@@ -32,7 +35,7 @@ in_pin && layer == "M7" && $1 == "RECT" && $2 + 0 < 14 && $4 + 0 > 14 {
 
 END {
   if (moved != 1) {
-    print "handoff_lef_feed_strap_moved: " moved + 0 " M7 shapes of VSS across x = 14 um, not one" > "/dev/stderr"
+    print "handoff_lef_feed_strap_moved: " moved + 0 " M7 shapes of VSS across x = " x " um, not one" > "/dev/stderr"
     exit 1
   }
 }

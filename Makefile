@@ -226,8 +226,9 @@ signoff-front-eco2: eco2-sources
 # level's band on the layout before the final fill, the remaining targets,
 # GDS layers, clock trees, the spares, the feed points against the level's
 # own file and the hand-off views against release 1.3.1's by name, direction,
-# layer and order. The checks that judge a metal-only change against
-# release 1.3 do not apply.
+# layer and order, and the pin order by die edge against release 1.3.1's
+# final DEF. The checks that judge a metal-only change against release 1.3
+# do not apply.
 OWN_CHECKS_COMPACT := "scan-shift SCAN_NETLIST=$(COMPACT_FINAL)/6_final.v SCAN_CHAINS=$(COMPACT_FINAL)/scan_chains.csv" \
                       "scan-coverage SCAN_NETLIST=$(COMPACT_FINAL)/6_final.v SCAN_CHAINS=$(COMPACT_FINAL)/scan_chains.csv" \
                       "check-floorplan PLACED_DEF=$(COMPACT_FINAL)/6_0_spares_unfilled.def" \
@@ -243,6 +244,7 @@ signoff-own-compact: compact
 	done; \
 	$(MAKE) --no-print-directory xcheck-eco2 || failed="$$failed xcheck-eco2"; \
 	$(MAKE) --no-print-directory power-sources-check-compact || failed="$$failed power-sources-check-compact"; \
+	$(MAKE) --no-print-directory check-pin-order || failed="$$failed check-pin-order"; \
 	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.4 || failed="$$failed handoff-check-1.4"; \
 	if [ -n "$$failed" ]; then echo "signoff-own-compact: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own-compact: every own check passed"

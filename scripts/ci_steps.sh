@@ -65,13 +65,15 @@ finish_background() {
 # Sign-off of the lock, design description, bench, coverage and mutants
 step front signoff run signoff/injection_arbiter.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_front
 
-# ECO 1 and ECO 2: the patched design descriptions and benches, and the
-# spares' level on ECO 1's sources, against the same lock. They run beside
-# the flow steps below, because their benches take minutes to build.
+# ECO 1 and ECO 2: the patched design descriptions and benches, the spares'
+# level on ECO 1's sources and the compact outline on ECO 2's, against the
+# same lock. They run beside the flow steps below, because their benches
+# take minutes to build.
 make eco1-sources eco2-sources > build/ci/patch-sources.log 2>&1 || { cat build/ci/patch-sources.log; exit 1; }
 background eco1-front signoff run signoff/injection_arbiter_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_front
 background spares-front signoff run signoff/injection_arbiter_spares.toml --only lock,design,bench --out build/signoff/ci_spares_front
 background eco2-front signoff run signoff/injection_arbiter_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2_front
+background compact-front signoff run signoff/injection_arbiter_compact.toml --only lock,design,bench --out build/signoff/ci_compact_front
 
 # Stack script and the project's own checks on bad inputs
 step stack make check-stack
@@ -102,6 +104,20 @@ step grade-global-place make grade-place-gp
 step grade-floorplan make grade-check-floorplan-gp
 step grade-equivalence make grade-equivalence
 step grade-early make grade-early
+
+# The compact outline (release 1.4): synthesis of ECO 2's RTL, its own
+# floorplan and flow through global placement with the level's floorplan
+# check and its fault cases, the feed points against the level's own file,
+# equivalence of its placed netlist with its RTL, and early sign-off
+step compact-synthesis make compact-synth
+step compact-global-place make compact-place-gp
+step compact-floorplan make compact-check-floorplan-gp
+step compact-floorplan-fault make compact-check-floorplan-fault-gp
+step compact-floorplan-level-fault make compact-check-floorplan-level-fault-gp
+step compact-feed-points make power-sources-check-compact
+step compact-feed-points-fault make power-sources-check-compact-fault
+step compact-equivalence make compact-equivalence
+step compact-early make compact-early
 
 finish_background
 

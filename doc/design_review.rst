@@ -43,7 +43,11 @@ by the grade's first sign-off run and closed by run 18, the release run of
 release 1.2.1, which signed the grade off. Rows E1 to E5 come from the
 review of the plan for spare cells and a metal-only ECO (the architecture
 plan, section 11) and were taken into the specification's sections Spare
-cells and ECO 2 before release 1.3 was frozen.
+cells and ECO 2 before release 1.3 was frozen. Rows C1 to C5 come from
+the review of the plan for the compact outline (the architecture plan,
+section 12), and rows H1 and H2 from a review of release 1.3.1, both taken
+into the specification's section Compact outline before its floorplan was
+fixed.
 
 Findings
 ========
@@ -688,6 +692,97 @@ this table was last updated at.
        ``make scan-coverage-fault``, a netlist with one loaded flop taken
        off its chain.
      - passes, run 20
+
+   * - C1
+     - At 85% of the area the L-shaped core holds release 1.3.1's cells,
+       spares and memories at about 60% at the start and 64% placed, above
+       the floorplan check's 45% to 60%, so the level fails that check, and
+       nothing tests the denser logic before the outline is fixed.
+     - high
+     - The area sets this level's outline. The specification derives its
+       own band of 56% to 68% (section Compact outline, Utilization), which
+       the floorplan check reads from the level's flow settings, and a trial
+       placement and global route were compared with release 1.1's before
+       the floorplan was fixed.
+     - Run 21 (61.7% at the start, 63.6% placed, density and overflow maps
+       against release 1.1's); the floorplan check on the placed and final
+       layouts, and its fault case with release 1.1's band.
+     - passes, runs 21 and 22
+   * - C2
+     - Taking the lost width out of the memory row would leave pin channels
+       of about 10.5 um, under the 14 um minimum, and the fourth channel
+       too little room for its 56 write pins.
+     - high
+     - The row keeps release 1.1's pairs and 14.06 um channels, and the
+       width comes out of the side strips, 16.0 um and 15.7 um wide,
+       which hold the request intake (west) and the slave's read path and
+       pins (east).
+     - The floorplan check's four channel widths; global-route overflow at
+       the memories' pin edges in the trial (22 one-track edges, against
+       13 in release 1.1) and no detailed-router violation.
+     - passes, runs 21 and 22, overflow open
+   * - C3
+     - The points lost in the smaller outline lie far from the memories,
+       and centred the row moves about 7 um west against the feed columns,
+       which would put ``VDD`` near 3%. The released feed-point file would
+       put points outside the die, and regenerating it breaks the released
+       levels' checks.
+     - high
+     - The block proposes the feed grid moved west with the row by
+       7.056 um, so every memory keeps its distance to each net's nearest
+       column, and the drop was estimated per memory from release 1.3.1's
+       sign-off. The level has its own feed-point file and check.
+     - Sign-off's ir check on the level (2.27% ``VDD``, 2.58% ``VSS``);
+       the floorplan and target checks against the level's file, with a
+       feed point moved off its straps as the fault case.
+     - passes, run 22
+   * - C4
+     - The scan stitch moves each scan pin to the free south track nearest
+       its chain's end, so a new placement reorders the scan pins among the
+       other south pins and the frozen pin order fails.
+     - medium
+     - The scan pins are placed first, at release 1.3.1's places carried
+       over between the same neighbours, and the floorplan stops if the
+       south order differs. The chains are stitched to end at the foot of
+       their columns, next to their pins, and the pins stay.
+     - Sign-off's frozen ports (passes) and pin order (open on a 'tool:'
+       row, since the item splits the notch's lower edge by the nearest
+       side of the bounding box); ``make check-pin-order`` in its place;
+       scan shift through the 12 chains.
+     - passes, run 22, sign-off item open
+   * - C5
+     - Four of release 1.3.1's own checks judge the metal-only change, not
+       a layout, so running them all on the new layout fails by design.
+     - medium
+     - The specification names the level's own checks (section Compact
+       outline, Own checks). The checks against release 1.3 do not apply,
+       the hand-off views are compared with release 1.3.1's by name,
+       direction, layer and order, and the feed points use the level's
+       own file.
+     - ``make signoff-own-compact``; the fault cases of the floorplan band,
+       the feed point, the pin order and the hand-off order.
+     - passes, run 22
+   * - H1
+     - The spare grid leaves out the pin channels, and the fourth channel
+       holds the slave's address registers, so ECO 2 took spares 19 to
+       33 um from its decode gates.
+     - low
+     - In this level a pin channel that holds a register of the dense
+       grid's kinds is open to spares (the specification, section Compact
+       outline, Spares).
+     - The spares stage opened the fourth channel and placed two clusters
+       in it; the spares check's worst distance is 26.3 um.
+     - passes, run 22
+   * - H2
+     - The spares check measures from cell origins, which reads up to a
+       cell's width short or long.
+     - low
+     - Every distance is measured between cell centres, and a cell without
+       a size stops the check.
+     - ``make check-spares-fault`` with a register that only its centre
+       puts over the budget; release 1.3's worst now reads 30.64 um
+       (31.00 um by origins).
+     - passes
 
 The other bench runs, ``+test=registers`` and ``+test=random``, cover the
 register map and random traffic against the reference model. Both pass.

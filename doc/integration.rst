@@ -590,3 +590,76 @@ layers are release 1.3's, and only wires and vias on M1 to M7 changed.
 release 1.3's. In run 20 the outline, the 749 LEF pins with their 805
 shapes, the 34 obstructions and the 747 Liberty pins at SS, TT and FF
 matched release 1.3's.
+
+Changes in release 1.4
+======================
+
+Release 1.4 is release 1.3.1's function laid out anew from RTL in 85% of
+the area, as the NIC's next revision gives it: a new database with its own
+spares ("Injection arbiter: specification", section Compact outline). The
+ports, their direction, their layer and their order along each edge are
+release 1.3.1's, and so are the clocks, modes, port budgets, register map
+and function, ``COUNTER_CONTROL`` included. The outline, the notch, the pin
+positions and the feed points change, and the top must take them from
+release 1.4's LEF and pin order file.
+
+The outline keeps its shape, with a smaller size.
+
+==================  ===================  ===================
+Item                Release 1.3.1        Release 1.4
+==================  ===================  ===================
+Bounding box        179.82 x 112.32 um   165.78 x 103.14 um
+Area                20,197 um2           17,098.5 um2
+Notch               71.928 x 50.49 um    66.312 x 46.44 um
+Notch corner        (107.892, 61.83) um  (99.468, 56.70) um
+==================  ===================  ===================
+
+The pins keep their edge and layer, and only their positions and pitch
+change. The table gives each edge's first and last pin (pin centres in um)
+and its pitches, with how often each pitch occurs.
+
+=====================  ==========================================  ==========================================
+Edge (layer, pins)     Release 1.3.1                               Release 1.4
+=====================  ==========================================  ==========================================
+West (M4, 448)         ``req_valid[0]`` (0.120, 1.980),            ``req_valid[0]`` (0.120, 1.980),
+                       ``req_ready[15]`` (0.120, 110.316),         ``req_ready[15]`` (0.120, 101.148),
+                       0.240 um (425), 0.288 um (22)               0.240 um (278), 0.192 um (169)
+South (M5, 186)        ``scan_in[0]`` (3.084, 0.120),              ``scan_in[0]`` (3.084, 0.120),
+                       ``scan_out[11]`` (175.452, 0.120),          ``scan_out[11]`` (161.388, 0.120),
+                       0.144 to 0.384 um in groups                 0.144 to 0.384 um in groups
+Notch upright          ``grant0_valid`` (107.772, 63.852),         ``grant0_valid`` (99.348, 58.716),
+(M4, 82)               ``grant1_data[39]`` (107.772, 110.316),     ``grant1_data[39]`` (99.348, 101.148),
+                       0.576 um (77), 0.528 um (4)                 0.528 um (74), 0.480 um (7)
+Notch lower            ``credit_valid[0]`` (109.884, 61.710),      ``credit_valid[0]`` (101.484, 56.580),
+(M5, 31)               ``ack_count[3]`` (139.884, 61.710),         ``ack_count[3]`` (131.484, 56.580),
+                       1.008 um (25), 0.960 um (5)                 1.008 um (25), 0.960 um (5)
+=====================  ==========================================  ==========================================
+
+The feed grid's origin is the top's to give. The block proposes its grid
+moved 7.056 um west against release 1.3.1's, with the memory row: ``VDD``
+points from (21.944, 17.0) um and ``VSS`` points from (6.944, 2.0) um, each
+net on a 30 um grid and the nets 15 um apart. The block has 13 ``VDD`` and
+20 ``VSS`` points on its M7 straps (release 1.3.1: 16 and 20), and every
+memory stands as far from each net's nearest column as in release 1.3.1.
+Sign-off read 2.27% on ``VDD`` and 2.58% on ``VSS`` from these points
+(release 1.3.1: 2.25% and 2.56%). A top that keeps release 1.3.1's origin
+moves every feed column 7.056 um east against the memories, and the drop
+must then be judged again.
+
+The views are written from the compact layout's final database into
+``build/handoff_1.4`` by ``make handoff``, and ``make handoff-check``
+compares them with release 1.3.1's by name, direction, layer and order,
+not by position: the signal pins by name, direction, use, layer, edge and
+order along the edge, the pin order file by edge, layer and order, the
+outline and obstructions against release 1.4's own DEF, the supply pins
+against its own feed points, and the Liberty pins by name and direction at
+SS, TT and FF. Timing views, SPEF, netlist and GDS are new. The clock
+trees are new too, so the top must balance to release 1.4's views.
+
+===========================  ==========================  ==========================
+Clock tree at SS             Release 1.3.1               Release 1.4
+===========================  ==========================  ==========================
+``clk`` insertion delay      248.7 ps (205.1 to 298.7)   241.2 ps (192.6 to 267.9)
+``clk`` skew                 93.6 ps                     75.3 ps
+``aclk`` insertion delay     257.9 ps (254.3 to 260.8)   257.0 ps (255.3 to 258.7)
+===========================  ==========================  ==========================

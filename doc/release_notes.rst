@@ -4,6 +4,36 @@ Injection arbiter: release notes
 
 .. sectnum::
 
+Release 1.4
+===========
+
+Release 1.4 of ``injection_arbiter`` is release 1.3.1's function laid out
+anew from RTL in 85% of the area, for the NIC's next revision: a bounding box
+of 165.78 x 103.14 um (17,098.5 um\ :sup:`2`) with the same shape and notch
+("Injection arbiter: specification", section Compact outline). The ports,
+their edges and order, the clocks, modes, budgets, register map and function
+are release 1.3.1's. The outline, notch, pin positions, feed points and
+clock trees are new, and the block proposes a feed grid moved 7.056 um west
+with its memory row. It holds 456 spare cells of its own.
+
+Its figures come from run 22. The sign-off command passes every check on
+``injection_arbiter_compact`` except one item, whose row in ``tb/pending``
+begins with 'tool:': the frozen pin order, which splits the notch's lower
+edge by the nearest side of the bounding box. The own check of the pin order
+by die edge stands in and passes, so the verdict is SIGNOFF OPEN.
+
+========================================  ======================  ======================
+Figure                                    Release 1.3.1 (run 20)  Release 1.4 (run 22)
+========================================  ======================  ======================
+Bounding box                              20,197 um2              17,099 um2
+Setup at SS, hold at FF                   +44.0 ps, +14.1 ps      +44.4 ps, +15.0 ps
+Grant loop, memory read, setup at SS      +47.4 ps, +44.0 ps      +46.2 ps, +70.0 ps
+Static IR drop, VDD and VSS               2.25%, 2.56%            2.27%, 2.58%
+Power at the workload, SS                 60.849 mW               60.794 mW
+Utilization at the start, placed          50.2%, 53.7%            61.7%, 63.6%
+Spare cells                               589 (552 free)          456
+========================================  ======================  ======================
+
 Release 1.3.1
 =============
 

@@ -33,6 +33,23 @@ injection_arbiter_1ghz,setup_slack_ns,0.053743
 injection_arbiter_1ghz,synth_cells,39548
 injection_arbiter_1ghz,timed_endpoints,33516
 injection_arbiter_1ghz,wire_length_um,304477
+injection_arbiter_compact,bench_grants_per_cycle,1.913
+injection_arbiter_compact,bench_request_to_grant_cycles,9
+injection_arbiter_compact,bench_steady_end_ns,3361
+injection_arbiter_compact,bench_steady_start_ns,538.6
+injection_arbiter_compact,cell_area_um2,6573.01
+injection_arbiter_compact,core_area_um2,16522.3
+injection_arbiter_compact,die_area_um2,17098.5
+injection_arbiter_compact,excepted_endpoints,8
+injection_arbiter_compact,exceptions,8
+injection_arbiter_compact,hold_slack_ns,0.015047
+injection_arbiter_compact,max_delays_ns,1.176
+injection_arbiter_compact,period_ns,1.176
+injection_arbiter_compact,power_mw,60.7939
+injection_arbiter_compact,setup_slack_ns,0.044409
+injection_arbiter_compact,synth_cells,38183
+injection_arbiter_compact,timed_endpoints,33520
+injection_arbiter_compact,wire_length_um,290773
 injection_arbiter_eco1,bench_grants_per_cycle,1.913
 injection_arbiter_eco1,bench_request_to_grant_cycles,9
 injection_arbiter_eco1,bench_steady_end_ns,3361

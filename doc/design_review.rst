@@ -735,7 +735,7 @@ this table was last updated at.
      - Sign-off's ir check on the level (2.27% ``VDD``, 2.58% ``VSS``);
        the floorplan and target checks against the level's file, with a
        feed point moved off its straps as the fault case.
-     - passes, run 22
+     - passes, runs 22 and 23
    * - C4
      - The scan stitch moves each scan pin to the free south track nearest
        its chain's end, so a new placement reorders the scan pins among the
@@ -749,7 +749,7 @@ this table was last updated at.
        row, since the item splits the notch's lower edge by the nearest
        side of the bounding box); ``make check-pin-order`` in its place;
        scan shift through the 12 chains.
-     - passes, run 22, sign-off item open
+     - passes, runs 22 and 23, sign-off item open
    * - C5
      - Four of release 1.3.1's own checks judge the metal-only change, not
        a layout, so running them all on the new layout fails by design.
@@ -761,7 +761,7 @@ this table was last updated at.
        own file.
      - ``make signoff-own-compact``; the fault cases of the floorplan band,
        the feed point, the pin order and the hand-off order.
-     - passes, run 22
+     - passes, runs 22 and 23
    * - H1
      - The spare grid leaves out the pin channels, and the fourth channel
        holds the slave's address registers, so ECO 2 took spares 19 to
@@ -772,7 +772,7 @@ this table was last updated at.
        outline, Spares).
      - The spares stage opened the fourth channel and placed two clusters
        in it; the spares check's worst distance is 26.3 um.
-     - passes, run 22
+     - passes, runs 22 and 23
    * - H2
      - The spares check measures from cell origins, which reads up to a
        cell's width short or long.

@@ -16,14 +16,16 @@ are release 1.3.1's. The outline, notch, pin positions, feed points and
 clock trees are new, and the block proposes a feed grid moved 7.056 um west
 with its memory row. It holds 456 spare cells of its own.
 
-Its figures come from run 22. The sign-off command passes every check on
-``injection_arbiter_compact`` except one item, whose row in ``tb/pending``
+Its figures come from run 23, made in a fresh clone of commit 64d3c1d with
+an empty build folder, which ran ``make signoff handoff handoff-check`` in
+one call and rebuilt every release byte for byte. The sign-off command
+passes every check on ``injection_arbiter_compact`` except one item, whose row in ``tb/pending``
 begins with 'tool:': the frozen pin order, which splits the notch's lower
 edge by the nearest side of the bounding box. The own check of the pin order
 by die edge stands in and passes, so the verdict is SIGNOFF OPEN.
 
 ========================================  ======================  ======================
-Figure                                    Release 1.3.1 (run 20)  Release 1.4 (run 22)
+Figure                                    Release 1.3.1 (run 20)  Release 1.4 (run 23)
 ========================================  ======================  ======================
 Bounding box                              20,197 um2              17,099 um2
 Setup at SS, hold at FF                   +44.0 ps, +14.1 ps      +44.4 ps, +15.0 ps

@@ -90,8 +90,11 @@ step floorplan-fault make check-floorplan-fault-gp
 # Equivalence of the placed netlist with the RTL
 step equivalence make equivalence
 
-# Early sign-off of the constraints and taps on the placed design
-step early make early
+# Early sign-off of the constraints and taps on the placed design. The three
+# early runs go beside the later steps, called without make, because two
+# make calls in one build folder race on the platform's input stamp.
+background early signoff run signoff/injection_arbiter.toml -j 4 \
+  --early build/flow/results/asap7_m7/injection_arbiter/base/3_3_place_gp.def --out build/signoff/early_place
 
 # The 1 GHz grade: sources against release 1.1, design description and bench
 # against the same lock, flow through global placement with the floorplan
@@ -103,7 +106,8 @@ step grade-synthesis make grade-synth
 step grade-global-place make grade-place-gp
 step grade-floorplan make grade-check-floorplan-gp
 step grade-equivalence make grade-equivalence
-step grade-early make grade-early
+background grade-early signoff run signoff/injection_arbiter_1ghz.toml -j 4 \
+  --early build/grade/flow/results/asap7_m7/injection_arbiter/base/3_3_place_gp.def --out build/signoff/grade_early_place
 
 # The compact outline (release 1.4): synthesis of ECO 2's RTL, its own
 # floorplan and flow through global placement with the level's floorplan
@@ -117,7 +121,8 @@ step compact-floorplan-level-fault make compact-check-floorplan-level-fault-gp
 step compact-feed-points make power-sources-check-compact
 step compact-feed-points-fault make power-sources-check-compact-fault
 step compact-equivalence make compact-equivalence
-step compact-early make compact-early
+background compact-early signoff run signoff/injection_arbiter_compact.toml -j 4 \
+  --early build/compact/flow/results/asap7_m7/injection_arbiter/base/3_3_place_gp.def --out build/signoff/compact_early_place
 
 finish_background
 

@@ -24,7 +24,7 @@ set_clock_uncertainty -hold  8  [get_clocks {clk aclk}]
 
 # Shift mode selects the scan inputs of every scan flop.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode hands the resets from the synchronizers to the pins.
+# Shift mode holds the synchronized resets off.
 set_case_analysis 1 [get_ports test_mode]
 
 # -----------------------------------------------------------------------------

@@ -35,7 +35,7 @@ set_clock_uncertainty -hold  8  [get_clocks {clk aclk}]
 if {![info exists scan_controls_free]} {
   # Functional mode holds scan shift off.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode releases the reset synchronizers from the scan bypass.
+  # Functional mode lets the synchronized resets act.
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -104,9 +104,9 @@ set_output_delay {*}$core_edge -max 400 $scan_outputs
 set_output_delay {*}$core_edge -min 0   $scan_outputs
 
 # Test mode, south edge
-# test_mode is static in operation and during capture, and it selects the
-# reset of every register. It gets the full core period, as the reset pins
-# do, so that one reset tree serves both.
+# test_mode is static in operation and during capture, and it holds the
+# synchronized reset of every register off. It gets the full core period, as
+# the reset pins do.
 set test_inputs [get_ports test_mode]
 set_input_delay  {*}$core_edge -max 0   $test_inputs
 set_input_delay  {*}$core_edge -min 0   $test_inputs

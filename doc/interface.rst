@@ -54,7 +54,10 @@ accepts nothing:
 * ``s_axi_awready`` and ``s_axi_arready`` are low from the third ``aclk``
   edge after ``rst_n`` falls. An AXI access accepted before then and not yet
   answered when the core reset takes effect is answered with SLVERR, and any
-  register it wrote returns to its reset value.
+  register it wrote returns to its reset value. An access that the core makes
+  at the edge at which the core reset takes effect may be answered OKAY or
+  SLVERR, depending on the ``aclk`` phase, and the reset undoes its write
+  either way.
 * Every queue, counter, credit and configuration register returns to its
   reset value, and requests and grants in flight are lost.
 
@@ -112,10 +115,12 @@ Request word
 ------------
 
 A transfer happens on a rising ``clk`` edge at which ``req_valid[i]`` and
-``req_ready[i]`` are both high. ``req_ready`` is registered. Source i can
-hold four requests in its queue, and ``req_ready[i]`` stays high as long as
-the queue and the port register have room, so a source can transfer in every
-cycle while its queue is draining.
+``req_ready[i]`` are both high. ``req_ready`` is registered. Source i holds
+at most four requests, the one in its port register included. ``req_ready[i]``
+is high after an edge only if the source would hold at most three requests,
+counting the request in the port register, one more if ``req_ready[i]`` was
+high at that edge, and no grant of that edge. With three requests held and
+none presented, ``req_ready[i]`` is therefore high in every other cycle.
 
 =======  =====  ==============================================
 Bits     Field  Meaning
@@ -188,13 +193,15 @@ score of path p is::
 and ``outstanding[p]`` is the local count of packets granted on path p and
 not yet acknowledged. The candidates are the paths whose bit is set in
 ``ORDERED_MASK`` for ordered requests and in ``UNORDERED_MASK`` for the rest.
-The path with the least score among the candidates is chosen, and among
-equal scores the choice is pseudo-random. If the mask has no bit set, path 0
-is chosen. The load and outstanding values of a request are sampled when
-it is scored, which happens after it is accepted and at least 6 cycles before
-its grant. A request that waits in its queue is scored early, so a value that
-changes between 4 cycles before the request is accepted and 6 cycles before it
-is granted may or may not be seen.
+The path with the least score among the candidates is chosen. Among equal
+scores the choice is pseudo-random, and over many requests every tied path is
+taken. If the mask has no bit set, path 0 is chosen. The load and
+outstanding values of a request are sampled when it is scored, which happens
+after it is accepted and at least 6 cycles before its grant. A request that
+waits in its queue is scored early, so a value that changes between 4 cycles
+before the request is accepted and 6 cycles before it is granted may or may
+not be seen. A feedback message changes the load at the edge that samples
+it, and a grant changes the local count at the edge that puts it on the pins.
 
 Ordered requests are pinned. Each destination has an ordered count, the
 ordered packets scored to it and not yet acknowledged, and a pinned path. An
@@ -226,8 +233,9 @@ a dedicated credit while v has one, and otherwise a shared credit if the
 shared pool has one free and v holds fewer than its threshold. With neither,
 requests on v wait. A credit return acts two ``clk`` edges after the edge
 that samples it, after every grant that is on the pins by then has taken its
-credit, and each grant is judged on the credits in use at the start of its
-cycle. The free credits of a pool are its size less its credits
+credit. Each grant is judged on the credits in use at the start of its grant
+stage, the cycle before the grant is on the pins, so a return sampled at edge
+R serves a grant on the pins after edge R + 4 at the earliest. The free credits of a pool are its size less its credits
 in use, in every cycle, so a size written during traffic changes the free
 credits by the new size less the old one. For example, a dedicated pool of 8
 with 6 credits in use that is written to 10 has 4 free credits, and written
@@ -261,10 +269,13 @@ An acknowledge subtracts ``ack_count`` from the end-to-end credits in use of
 ``ack_dest``, from its ordered count if ``ack_ordered`` is set, and from the
 local outstanding count of ``ack_path``. Each count stops at zero, and an
 acknowledge that finds any of them smaller than ``ack_count`` increments
-``ACK_DISCARDS`` once. The local count changes within 3 cycles, and the
-destination counts within 12 cycles, whatever the requests do. Requests that
-wait for end-to-end credit of a destination keep retrying, and the first of
-them is granted within 24 cycles of the acknowledge that frees a credit.
+``ACK_DISCARDS`` once. Acknowledges that merge in the queue are one
+acknowledge here, and increment it once. The local count changes within 3
+cycles, and the destination counts within 12 cycles, whatever the requests
+do. Requests that wait for end-to-end credit of a destination keep retrying,
+and the first of them is granted within 24 cycles of the acknowledge that
+frees a credit, unless a stream of acknowledges that do not merge holds its
+bank.
 
 Each destination-state bank serves one lane per cycle, a request or an
 acknowledge. Acknowledges wait in a four-entry queue, where those of one
@@ -300,8 +311,15 @@ Registers
 Registers are 32 bits wide at word addresses. Unlisted bits read as zero and
 ignore writes, and ``s_axi_wstrb`` selects the bytes written. A read of an
 address not in the table returns zero with SLVERR, and a write to one has no
-effect and gets SLVERR. A write to a read-only register other than a counter
-has no effect and gets OKAY. A write of any value to a counter clears it.
+effect and gets SLVERR. An address whose bits 1 and 0 are not both zero (for
+example 0x011) is not in the table. A write to a read-only register other
+than a counter has no effect and gets OKAY. A write of any value, with any
+strobes, to a counter clears it.
+
+The core makes each access at its access edge, the ``clk`` edge one ``clk``
+cycle before the ``aclk`` edge that raises ``s_axi_rvalid`` or
+``s_axi_bvalid`` for it. A read returns the value before that edge, and a
+write takes effect at it.
 
 ========  ===================  ====  ==========  =======  =============================================
 Address   Name                 Type  Reset       Release  Fields
@@ -330,6 +348,10 @@ Address   Name                 Type  Reset       Release  Fields
 0x218     ``COUNTER_CONTROL``  RW    0           1.3.1    [0] ``FREEZE``: the six counters do not count
 ========  ===================  ====  ==========  =======  =============================================
 
+With fewer than 16 paths, each mask field has ``PATHS`` bits and its reset
+value is cut to them. At eight paths, ``NONMIN_MASK`` resets to 0x00 and
+``ORDERED_MASK`` and ``UNORDERED_MASK`` to 0xFF.
+
 Counters saturate at 0xFFFF. When a write clears a counter in a cycle with
 events, the counter afterwards holds the events of that cycle, which is 1 or
 2 for every counter.
@@ -346,14 +368,12 @@ grants that take non-minimal paths, from which it tunes ``NONMIN_PENALTY``,
   or 2 per ``clk`` cycle and saturates at 0xFFFF.
 * A grant is counted at the ``clk`` edge that ends the cycle in which it is
   valid at the pins.
-* The core makes an AXI access at the ``clk`` edge one ``clk`` cycle before
-  the ``aclk`` edge that raises ``s_axi_rvalid`` or ``s_axi_bvalid`` for it. A
-  read returns the count before that edge, so it holds every grant that was
-  valid at the pins before the cycle that the edge ends.
-* A write of any value, with any strobes, to either register clears both at
-  that edge. The grants of the cycle that the edge ends are counted after the
-  clear, so both registers cover the same cycles: a clear in a cycle with two
-  grants leaves ``GRANTS`` at 2.
+* A read returns the count before the access edge, so it holds every grant
+  that was valid at the pins before the cycle that the edge ends.
+* A write to either register clears both at the access edge. The grants of
+  the cycle that the edge ends are counted after the clear, so both registers
+  cover the same cycles: a clear in a cycle with two grants leaves ``GRANTS``
+  at 2.
 * A core reset clears both, as it clears every counter. The AXI reset leaves
   them counting; a clearing write aborted by it either clears both or neither.
 
@@ -375,9 +395,7 @@ have no register at 0x218, and answer it with SLVERR.
   write with ``s_axi_wstrb[0]`` low leaves it unchanged and gets OKAY. Bits
   31 to 1 read as zero and ignore writes. A read returns ``FREEZE`` with
   OKAY.
-* The core makes the access at a ``clk`` edge A, the edge at which every
-  configuration register is written, one ``clk`` cycle before the ``aclk``
-  edge that raises ``s_axi_bvalid``. ``FREEZE`` holds the new value from A.
+* ``FREEZE`` holds the new value from the access edge of its write, edge A.
 * While ``FREEZE`` is 1 no counter takes an event: ``GRANTS`` and
   ``NONMIN_GRANTS`` do not count the grants valid at the pins in the cycles
   that end at edge A + 1 and later, and the four counters at 0x200 to 0x20C
@@ -410,8 +428,10 @@ AXI4-Lite slave
 ---------------
 
 The slave serves one access at a time. The write address and data may come
-in either order or together, and the response follows within 8 ``aclk``
-cycles of the later of the two. When a read and a write are presented in the
+in either order or together. A read is answered within 8 ``aclk`` cycles of
+its address handshake, and a write within 8 ``aclk`` cycles of the later of
+its address and data handshakes. An access presented while the core is in
+reset waits for the core, so no bound holds from presentation. When a read and a write are presented in the
 same cycle, the write is served first. ``s_axi_bresp`` and ``s_axi_rresp``
 are OKAY (0) or SLVERR (2).
 

@@ -356,7 +356,8 @@ back, only through a lockup latch, because the two clocks have separate
 trees that are not balanced against each other. Register groups with a
 common load enable are clocked through ICG cells, whose test enable is
 ``scan_en`` to let all registers shift. In ``test_mode`` the synchronized
-resets are held off, so that scan alone sets every register.
+resets are held off, so that scan alone sets every register. Scan patterns
+therefore do not exercise the reset logic.
 
 The chains are stitched by location after global placement, which sets
 their members, their single change of clock and their pins. Once the clock

@@ -9,7 +9,7 @@ TARGETS_SOURCES ?= $(FLOW_RESULTS)/power_sources.csv
 KIT_KLAYOUT     := $(FLOW_HOME)/platforms/asap7/KLayout
 
 .PHONY: check-targets check-targets-fault check-gds-layers check-gds-layers-fault \
-        report-clock-trees report-clock-trees-fault report-clock-crossings
+        report-clock-trees report-clock-trees-fault
 
 # A fault case: log name, command, and the line that the failure must print.
 # The command must exit non-zero, and on that item.
@@ -100,18 +100,55 @@ report-clock-trees-fault: $(FLOW_STAMPS)/place.done
 # Paths between the two clocks
 # -----------------------------------------------------------------------------
 
-# Worst setup at SS and hold at FF between clk and aclk on the ECO's layout,
-# which bound the skew that the top may leave between the two clock pins
-report-clock-crossings: $(FLOW_STAMPS)/eco.done
+# Worst setup at SS and hold at FF between clk and aclk on a level's final
+# layout, against the skew window stated for the level in CROSSING_WINDOWS.
+# The hold margin is the level's flow setting.
+CROSSING_WINDOWS ?= signoff/clock_windows.csv
+CROSSING_SDC     ?= constraints/func.sdc
+CROSSING_CONFIG  ?= flow/config.mk
+CROSSING_LOG      = $(TARGETS_DIR)/clock_crossings_$(CROSSING_LEVEL)
+CROSSING_MARGIN   = $(shell awk '$$2 == "HOLD_SLACK_MARGIN" { print $$4 }' $(CROSSING_CONFIG))
+
+CROSSING_CHECKS := check-clock-crossings check-clock-crossings-eco1 check-clock-crossings-grade \
+                   check-clock-crossings-spares check-clock-crossings-eco2 check-clock-crossings-compact
+
+.PHONY: $(CROSSING_CHECKS)
+
+# Levels
+check-clock-crossings:         CROSSING_LEVEL   := injection_arbiter
+check-clock-crossings:         CROSSING_RESULTS := $(ECO_RESULTS)
+check-clock-crossings-eco1:    CROSSING_LEVEL   := injection_arbiter_eco1
+check-clock-crossings-eco1:    CROSSING_RESULTS := $(ECO1_RESULTS)
+check-clock-crossings-grade:   CROSSING_LEVEL   := injection_arbiter_1ghz
+check-clock-crossings-grade:   CROSSING_RESULTS := $(GRADE_ECO)
+check-clock-crossings-grade:   CROSSING_SDC     := constraints/1ghz/func.sdc
+check-clock-crossings-grade:   CROSSING_CONFIG  := flow/config_1ghz.mk
+check-clock-crossings-spares:  CROSSING_LEVEL   := injection_arbiter_spares
+check-clock-crossings-spares:  CROSSING_RESULTS := $(SPARES_RESULTS)
+check-clock-crossings-eco2:    CROSSING_LEVEL   := injection_arbiter_eco2
+check-clock-crossings-eco2:    CROSSING_RESULTS := $(ECO2_RESULTS)
+check-clock-crossings-compact: CROSSING_LEVEL   := injection_arbiter_compact
+check-clock-crossings-compact: CROSSING_RESULTS := $(COMPACT_FINAL)
+check-clock-crossings-compact: CROSSING_CONFIG  := flow/config_compact.mk
+
+# Both corners' reports of the level, each in a session of its own
+define crossing_reports
 	@mkdir -p $(TARGETS_DIR)
-	@for corner in SS FF; do \
-	  CROSSING_CORNER=$$corner CROSSING_RESULTS=$(ECO_RESULTS) \
-	  CROSSING_LIBRARIES=$(PLATFORM_DIR)/lib/NLDM \
-	  CROSSING_MEMORY_LIBRARY=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
-	  $(PNR_RUN) scripts/report_clock_crossings.tcl > $(TARGETS_DIR)/clock_crossings_$$corner.log 2>&1 || \
-	    { tail -20 $(TARGETS_DIR)/clock_crossings_$$corner.log; exit 1; }; \
-	  echo "$$corner:"; sed -n '/^from /,$$p' $(TARGETS_DIR)/clock_crossings_$$corner.log; \
-	done
+	@rm -f $(CROSSING_LOG)_SS.log $(CROSSING_LOG)_FF.log
+	@CROSSING_CORNER=SS CROSSING_LIBRARIES="$(HANDOFF_LIBS_ss)" CROSSING_RESULTS=$(CROSSING_RESULTS) \
+	  CROSSING_SDC=$(CROSSING_SDC) $(PNR_RUN) scripts/report_clock_crossings.tcl > $(CROSSING_LOG)_SS.log 2>&1 || \
+	  { tail -20 $(CROSSING_LOG)_SS.log; echo "$@: FAIL, the report at SS did not run"; exit 1; }
+	@CROSSING_CORNER=FF CROSSING_LIBRARIES="$(HANDOFF_LIBS_ff)" CROSSING_RESULTS=$(CROSSING_RESULTS) \
+	  CROSSING_SDC=$(CROSSING_SDC) $(PNR_RUN) scripts/report_clock_crossings.tcl > $(CROSSING_LOG)_FF.log 2>&1 || \
+	  { tail -20 $(CROSSING_LOG)_FF.log; echo "$@: FAIL, the report at FF did not run"; exit 1; }
+endef
+
+CROSSING_CHECK = $(PYTHON_EXE) scripts/check_clock_crossings.py --level $(CROSSING_LEVEL) --margin "$(CROSSING_MARGIN)" \
+                 --slow $(CROSSING_LOG)_SS.log --fast $(CROSSING_LOG)_FF.log
+
+$(CROSSING_CHECKS):
+	$(call crossing_reports)
+	$(CROSSING_CHECK) --windows $(CROSSING_WINDOWS)
 
 # -----------------------------------------------------------------------------
 # Timing correlation with sign-off

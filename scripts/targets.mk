@@ -112,7 +112,7 @@ CROSSING_MARGIN   = $(shell awk '$$2 == "HOLD_SLACK_MARGIN" { print $$4 }' $(CRO
 CROSSING_CHECKS := check-clock-crossings check-clock-crossings-eco1 check-clock-crossings-grade \
                    check-clock-crossings-spares check-clock-crossings-eco2 check-clock-crossings-compact
 
-.PHONY: $(CROSSING_CHECKS)
+.PHONY: $(CROSSING_CHECKS) check-clock-crossings-fault
 
 # Levels
 check-clock-crossings:         CROSSING_LEVEL   := injection_arbiter
@@ -130,6 +130,8 @@ check-clock-crossings-eco2:    CROSSING_RESULTS := $(ECO2_RESULTS)
 check-clock-crossings-compact: CROSSING_LEVEL   := injection_arbiter_compact
 check-clock-crossings-compact: CROSSING_RESULTS := $(COMPACT_FINAL)
 check-clock-crossings-compact: CROSSING_CONFIG  := flow/config_compact.mk
+check-clock-crossings-fault:   CROSSING_LEVEL   := injection_arbiter
+check-clock-crossings-fault:   CROSSING_RESULTS := $(ECO_RESULTS)
 
 # Both corners' reports of the level, each in a session of its own
 define crossing_reports
@@ -149,6 +151,20 @@ CROSSING_CHECK = $(PYTHON_EXE) scripts/check_clock_crossings.py --level $(CROSSI
 $(CROSSING_CHECKS):
 	$(call crossing_reports)
 	$(CROSSING_CHECK) --windows $(CROSSING_WINDOWS)
+
+# Release 1.0's window with one bound 1 ps wider than its layout allows,
+# the late bound and then the early one. The first run of the check gives
+# the allowed window, and its verdict on the committed window is not used.
+check-clock-crossings-fault:
+	$(call crossing_reports)
+	$(CROSSING_CHECK) --windows $(CROSSING_WINDOWS) > $(TARGETS_DIR)/clock_crossings_allowed.log 2>&1 || true
+	for bound in late early; do \
+	  awk -f tests/cases/clock_window_widened.awk -v level=$(CROSSING_LEVEL) -v bound=$${bound}_ps \
+	    $(TARGETS_DIR)/clock_crossings_allowed.log $(CROSSING_WINDOWS) > $(TARGETS_DIR)/clock_windows_$$bound.csv; \
+	done
+	$(call expect_failure,clock_window_late,$(CROSSING_CHECK) --windows $(TARGETS_DIR)/clock_windows_late.csv,FAIL  late bound: )
+	$(call expect_failure,clock_window_early,$(CROSSING_CHECK) --windows $(TARGETS_DIR)/clock_windows_early.csv,FAIL  early bound: )
+	@echo "$@: both cases failed as they must"
 
 # -----------------------------------------------------------------------------
 # Timing correlation with sign-off

@@ -125,14 +125,16 @@ signoff-front-eco1: eco1-sources
 # The project's own checks of what the command does not measure, on the
 # block after its ECO: scan shift through every chain, control outputs after
 # reset, floorplan settings, the remaining targets, the GDS layers, the clock
-# trees and the hand-off views. The floorplan check reads the placed DEF,
-# because it would count the fill cells of a routed one as placed area.
+# trees, the skew window between clk and aclk and the hand-off views. The
+# floorplan check reads the placed DEF, because it would count the fill cells
+# of a routed one as placed area.
 OWN_CHECKS := "scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v" \
               "xcheck" \
               "check-floorplan" \
               "check-targets TARGETS_DEF=$(ECO_DEF)" \
               "check-gds-layers LAYERS_GDS=$(ECO_RESULTS)/6_final.gds" \
               "report-clock-trees ROUTED_DEF=$(ECO_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef" \
+              "check-clock-crossings" \
               "handoff-check HANDOFF_RELEASE=1.0" \
               "power-sources-check"
 
@@ -146,14 +148,15 @@ signoff-own: eco
 
 # The same checks on the layout of ECO 1: scan shift through every chain with
 # the new flops, the four-state check of the patched RTL, floorplan settings
-# of the layout before fill, the remaining targets, GDS layers and clock
-# trees, and the hand-off views of release 1.1.
+# of the layout before fill, the remaining targets, GDS layers, clock trees
+# and skew window, and the hand-off views of release 1.1.
 OWN_CHECKS_ECO1 := "scan-shift SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAINS=$(ECO1_RESULTS)/scan_chains.csv SCAN_SHIFT_DIR=$(BUILD)/scan_shift_eco1" \
                    "xcheck-eco1" \
                    "check-floorplan PLACED_DEF=$(ECO1_RESULTS)/6_0_eco1_unfilled.def" \
                    "check-targets TARGETS_DEF=$(ECO1_DEF)" \
                    "check-gds-layers LAYERS_GDS=$(ECO1_RESULTS)/6_final.gds" \
                    "report-clock-trees ROUTED_DEF=$(ECO1_DEF) ROUTED_SPEF=$(ECO1_RESULTS)/6_final.spef" \
+                   "check-clock-crossings-eco1" \
                    "handoff-check HANDOFF_RELEASE=1.1" \
                    "power-sources-check"
 
@@ -173,6 +176,7 @@ OWN_CHECKS_SPARES := "scan-shift SCAN_NETLIST=$(SPARES_RESULTS)/6_final.v SCAN_C
                      "check-targets TARGETS_DEF=$(SPARES_DEF)" \
                      "check-gds-layers LAYERS_GDS=$(SPARES_RESULTS)/6_final.gds" \
                      "report-clock-trees ROUTED_DEF=$(SPARES_DEF) ROUTED_SPEF=$(SPARES_RESULTS)/6_final.spef" \
+                     "check-clock-crossings-spares" \
                      "check-spares" \
                      "handoff-check HANDOFF_RELEASE=1.3" \
                      "power-sources-check"
@@ -194,6 +198,7 @@ OWN_CHECKS_ECO2 := "scan-shift SCAN_NETLIST=$(ECO2_RESULTS)/6_final.v SCAN_CHAIN
                    "check-targets TARGETS_DEF=$(ECO2_DEF)" \
                    "check-gds-layers LAYERS_GDS=$(ECO2_RESULTS)/6_final.gds" \
                    "report-clock-trees ROUTED_DEF=$(ECO2_DEF) ROUTED_SPEF=$(ECO2_RESULTS)/6_final.spef" \
+                   "check-clock-crossings-eco2" \
                    "eco2-clock" \
                    "check-spares SPARES_DEF=$(ECO2_DEF) SPARES_USED=$(ECO2_RESULTS)/6_0_eco2.csv" \
                    "check-base-layers" \
@@ -224,17 +229,18 @@ signoff-front-eco2: eco2-sources
 # its settings: scan shift through every chain with FREEZE on one, scan
 # coverage, the four-state check of ECO 2's RTL, the floorplan check with the
 # level's band on the layout before the final fill, the remaining targets,
-# GDS layers, clock trees, the spares, the feed points against the level's
-# own file and the hand-off views against release 1.3.1's by name, direction,
-# layer and order, and the pin order by die edge against release 1.3.1's
-# final DEF. The checks that judge a metal-only change against release 1.3
-# do not apply.
+# GDS layers, clock trees, the skew window, the spares, the feed points
+# against the level's own file and the hand-off views against release
+# 1.3.1's by name, direction, layer and order, and the pin order by die edge
+# against release 1.3.1's final DEF. The checks that judge a metal-only
+# change against release 1.3 do not apply.
 OWN_CHECKS_COMPACT := "scan-shift SCAN_NETLIST=$(COMPACT_FINAL)/6_final.v SCAN_CHAINS=$(COMPACT_FINAL)/scan_chains.csv" \
                       "scan-coverage SCAN_NETLIST=$(COMPACT_FINAL)/6_final.v SCAN_CHAINS=$(COMPACT_FINAL)/scan_chains.csv" \
                       "check-floorplan PLACED_DEF=$(COMPACT_FINAL)/6_0_spares_unfilled.def" \
                       "check-targets TARGETS_DEF=$(COMPACT_DEF)" \
                       "check-gds-layers LAYERS_GDS=$(COMPACT_FINAL)/6_final.gds" \
                       "report-clock-trees ROUTED_DEF=$(COMPACT_DEF) ROUTED_SPEF=$(COMPACT_FINAL)/6_final.spef" \
+                      "check-clock-crossings-compact" \
                       "check-spares SPARES_FOLDER=$(COMPACT_FINAL)"
 
 signoff-own-compact: compact
@@ -259,7 +265,8 @@ signoff-front-compact: eco2-sources
 
 # The same checks on the grade's layout, run with the grade's settings:
 # scan shift through every chain, floorplan settings, the remaining targets,
-# GDS layers, clock trees and the feed points, which must be release 1.1's.
+# GDS layers, clock trees, the skew window at the grade's clocks and the feed
+# points, which must be release 1.1's.
 # Then the four-state check of the grade's RTL, the check that its sources
 # are release 1.1's, the hand-off views of release 1.2 against 1.1's, and
 # those of release 1.2.1, which must equal release 1.2's.
@@ -268,6 +275,7 @@ OWN_CHECKS_GRADE := "scan-shift SCAN_NETLIST=$(GRADE_ECO)/6_final.v" \
                     "check-targets TARGETS_DEF=$(GRADE_ECO)/6_final.def" \
                     "check-gds-layers LAYERS_GDS=$(GRADE_ECO)/6_final.gds" \
                     "report-clock-trees ROUTED_DEF=$(GRADE_ECO)/6_final.def ROUTED_SPEF=$(GRADE_ECO)/6_final.spef" \
+                    "check-clock-crossings-grade" \
                     "power-sources-check"
 
 signoff-own-grade: grade

@@ -182,22 +182,36 @@ Clocks and resets
 with each rising edge of ``aclk`` aligned with a rising edge of ``clk`` at
 the block's pins. The block times the paths between the two as synchronous,
 with no synchronizer, and takes the two rising edges as coincident at its
-pins. The worst paths between the two clocks, which
-``make report-clock-crossings`` gives, are listed below for run 11 in ps.
+pins. A rising edge of ``aclk`` that reaches the block after the matching
+edge of ``clk`` takes hold slack from the paths from ``clk`` to ``aclk`` and
+setup slack from the paths the other way. One that arrives before takes hold
+slack from the paths from ``aclk`` to ``clk`` and setup slack from those from
+``clk`` to ``aclk``. Each bound of the window below is the hold slack that it
+takes less the block's 12 ps hold margin, rounded down to whole ps, and every
+setup slack stays positive within it. The top must deliver ``aclk`` within
+the window of the release that it integrates.
 
-=============  =============  ==============
-Direction      Setup at SS    Hold at FF
-=============  =============  ==============
-aclk to clk    +244.5         +36.7
-clk to aclk    +378.6         +21.8
-=============  =============  ==============
+The worst paths between the two clocks of each release are listed below in
+ps, with the window that they leave. Each level's own checks measure them on
+its final layout (``make check-clock-crossings`` for release 1.0, and the
+targets ``-eco1``, ``-grade``, ``-spares``, ``-eco2`` and ``-compact``), and
+fail when the layout does not hold the window given here. The 1 GHz grade is
+timed at its own periods.
 
-A rising edge of ``aclk`` that reaches the block after the matching edge of
-``clk`` takes hold slack from the paths from ``clk`` to ``aclk``, and one
-that reaches it before takes hold slack from the paths the other way. So that
-both keep the block's 12 ps hold margin, the top must deliver ``aclk`` at
-most 9 ps after ``clk`` and at most 24 ps before it. In
-``shift`` mode both clocks come from the tester at 100 MHz.
+=========  ==============  ==============  ==============  ==============  ============  ============
+Release    Setup at SS,    Setup at SS,    Hold at FF,     Hold at FF,     aclk after    aclk before
+           aclk to clk     clk to aclk     aclk to clk     clk to aclk     clk, at most  clk, at most
+=========  ==============  ==============  ==============  ==============  ============  ============
+1.0        +244.5          +378.6          +36.7           +21.8           9             24
+1.1        +231.1          +379.2          +36.6           +21.8           9             24
+1.2        +184.0          +265.8          +29.8           +24.6           12            17
+1.3        +231.1          +377.9          +36.7           +21.8           9             24
+1.3.1      +141.7          +378.2          +37.6           +21.8           9             25
+1.4        +192.4          +366.4          +38.3           +18.0           6             26
+=========  ==============  ==============  ==============  ==============  ============  ============
+
+Release 1.2.1 is release 1.2's layout. In ``shift`` mode both clocks come
+from the tester at 100 MHz.
 
 ``rst_n`` resets the core and ``aresetn`` the AXI4-Lite slave. Both may be
 asserted and released asynchronously, with the clocks running. Each is
@@ -419,20 +433,9 @@ so is ``shift`` mode, at 100 MHz with budgets of 4,000 ps. ``rst_n`` and
 modes define ``clk`` at 1,000 ps and ``aclk`` at 2,000 ps with these
 uncertainties.
 
-The worst paths between the two clocks on the grade's layout, which
-``make grade-report-clock-crossings`` gives, are listed below for run 16 in
-ps.
-
-=============  =============  ==============
-Direction      Setup at SS    Hold at FF
-=============  =============  ==============
-aclk to clk    +360.0         +29.8
-clk to aclk    +362.8         +24.6
-=============  =============  ==============
-
-So that both directions keep the block's 12 ps hold margin, the top must
-deliver ``aclk`` at most 12 ps after ``clk`` and at most 17 ps before it,
-against 9 ps and 24 ps for release 1.1.
+The window between the two clocks is the grade's own, 12 ps after ``clk``
+and 17 ps before it, against 9 ps and 24 ps for release 1.1 (section Clocks
+and resets).
 
 Outline, pins and feed points
 -----------------------------
@@ -663,3 +666,9 @@ Clock tree at SS             Release 1.3.1               Release 1.4
 ``clk`` skew                 93.6 ps                     75.3 ps
 ``aclk`` insertion delay     257.9 ps (254.3 to 260.8)   257.0 ps (255.3 to 258.7)
 ===========================  ==========================  ==========================
+
+The window between the two clocks is new as well. The worst hold from
+``clk`` to ``aclk`` at FF is +18.0 ps (+21.8 ps in release 1.3.1), so the top
+must deliver ``aclk`` at most 6 ps after ``clk`` and at most 26 ps before it
+(section Clocks and resets). Release 1.4 was handed off with release 1.3.1's
+window of 9 ps and 24 ps, which its layout does not hold.

@@ -342,7 +342,10 @@ What the top must do
 The integration notes give each requirement once. In short:
 
 - drive ``clk`` and ``aclk`` from one source with their rising edges aligned,
-  with ``aclk`` at most 9 ps after ``clk`` and at most 24 ps before it
+  with ``aclk`` within its release's window ("Injection arbiter: integration
+  notes", section Clocks and resets): 9 ps after ``clk`` and 24 ps before it
+  for releases 1.0, 1.1 and 1.3, 12 ps and 17 ps for the 1 GHz grade, 9 ps
+  and 25 ps for release 1.3.1, and 6 ps and 26 ps for release 1.4
 - hold ``E2E_LIMIT`` at zero after a core reset until the fabric's longest
   packet and acknowledge lifetime has passed, and reset the link layer with
   the core

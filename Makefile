@@ -10,6 +10,7 @@ ECO1_CFG    := signoff/injection_arbiter_eco1.toml
 SPARES_CFG  := signoff/injection_arbiter_spares.toml
 ECO2_CFG    := signoff/injection_arbiter_eco2.toml
 COMPACT_CFG := signoff/injection_arbiter_compact.toml
+REPAIR_CFG  := signoff/injection_arbiter_repair.toml
 
 # Constraints, flow settings and grid of the releases. The 1 GHz grade runs
 # the same rules with its own.
@@ -21,12 +22,14 @@ FLOW_PLACE_GP_EXTRA ?=
 .PHONY: all ci signoff signoff-own signoff-route signoff-front early-synth power-sources power-sources-check \
         signoff-eco1 signoff-own-eco1 signoff-front-eco1 signoff-grade signoff-own-grade signoff-front-grade \
         signoff-spares signoff-own-spares signoff-eco2 signoff-own-eco2 signoff-front-eco2 \
-        signoff-compact signoff-own-compact signoff-front-compact
-all: eco eco1 grade spares eco2 compact
+        signoff-compact signoff-own-compact signoff-front-compact \
+        signoff-repair signoff-own-repair signoff-front-repair
+all: eco eco1 grade spares eco2 compact repaired
 
 include platform/platform.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/repair.mk
 include eco/grade.mk
 include tools/tools.mk
 include tools/eco1.mk
@@ -37,6 +40,7 @@ include flow/spares.mk
 include flow/eco2.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/repaired.mk
 include flow/handoff.mk
 include tools/scan.mk
 include tools/bench.mk
@@ -80,16 +84,18 @@ signoff-front:
 
 # Every level: release 1.0, which must still pass unchanged, ECO 1
 # (release 1.1), the 1 GHz grade, the spares (release 1.3), ECO 2
-# (release 1.3.1) and the compact outline (release 1.4), each with every
-# check of the command, and then the project's own checks on each layout.
-# The six sign-off runs share the machine, two threads each. The command's
+# (release 1.3.1), the compact outline (release 1.4) and the repaired RTL on
+# it (release 1.4.1), each with every check of the command, and then the
+# project's own checks on each layout. The seven sign-off runs share the
+# machine, two threads each. The command's
 # verdict is OPEN while every miss stands in tb/pending or signoff/pending.
 SIGNOFF_RUNS    := $(SIGNOFF_CFG):full $(ECO1_CFG):eco1_full $(GRADE_CFG):grade_full \
-                   $(SPARES_CFG):spares_full $(ECO2_CFG):eco2_full $(COMPACT_CFG):compact_full
-SIGNOFF_JOBS    := 6
+                   $(SPARES_CFG):spares_full $(ECO2_CFG):eco2_full $(COMPACT_CFG):compact_full \
+                   $(REPAIR_CFG):repair_full
+SIGNOFF_JOBS    := 7
 SIGNOFF_THREADS := 2
 
-signoff: eco eco1-sources eco1 grade spares eco2-sources eco2-synth eco2 compact
+signoff: eco eco1-sources eco1 grade spares eco2-sources eco2-synth eco2 compact repair-sources repaired
 	@rm -f $(BUILD)/signoff_status.txt
 	@printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_JOBS) -I RUN bash -c \
 	  'config=$${0%%:*}; out=$${0#*:}; \
@@ -106,6 +112,7 @@ signoff: eco eco1-sources eco1 grade spares eco2-sources eco2-synth eco2 compact
 	$(MAKE) --no-print-directory signoff-own-spares || failed="$$failed signoff-own-spares"; \
 	$(MAKE) --no-print-directory signoff-own-eco2 || failed="$$failed signoff-own-eco2"; \
 	$(MAKE) --no-print-directory signoff-own-compact || failed="$$failed signoff-own-compact"; \
+	$(MAKE) --no-print-directory signoff-own-repair || failed="$$failed signoff-own-repair"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: no check failed outside the pending lists, and every own check passed; the verdicts are above"
 
@@ -254,6 +261,48 @@ signoff-own-compact: compact
 	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.4 || failed="$$failed handoff-check-1.4"; \
 	if [ -n "$$failed" ]; then echo "signoff-own-compact: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own-compact: every own check passed"
+
+# The checks of the repaired RTL's layout (release 1.4.1), with the compact
+# outline's settings: the list of release 1.4, the four-state check of the
+# repaired RTL, the repairs' tests on the RTL before the repairs, the feed
+# points of the repaired floorplan, and pins and views against release 1.4.
+OWN_CHECKS_REPAIR := "scan-shift SCAN_NETLIST=$(REPAIRED_FINAL)/6_final.v SCAN_CHAINS=$(REPAIRED_FINAL)/scan_chains.csv" \
+                     "scan-coverage SCAN_NETLIST=$(REPAIRED_FINAL)/6_final.v SCAN_CHAINS=$(REPAIRED_FINAL)/scan_chains.csv" \
+                     "check-floorplan PLACED_DEF=$(REPAIRED_FINAL)/6_0_spares_unfilled.def" \
+                     "check-targets TARGETS_DEF=$(REPAIRED_DEF)" \
+                     "check-gds-layers LAYERS_GDS=$(REPAIRED_FINAL)/6_final.gds" \
+                     "report-clock-trees ROUTED_DEF=$(REPAIRED_DEF) ROUTED_SPEF=$(REPAIRED_FINAL)/6_final.spef" \
+                     "check-spares SPARES_FOLDER=$(REPAIRED_FINAL)" \
+                     "check-clock-crossings-repair"
+
+signoff-own-repair: repaired
+	@failed=""; \
+	for check in $(OWN_CHECKS_REPAIR); do \
+	  $(REPAIRED_MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-repair || failed="$$failed xcheck-repair"; \
+	$(MAKE) --no-print-directory repair-bench-before || failed="$$failed repair-bench-before"; \
+	$(MAKE) --no-print-directory power-sources-check-repaired || failed="$$failed power-sources-check-repaired"; \
+	$(MAKE) --no-print-directory check-pin-order PIN_ORDER_START=$(COMPACT_DEF) PIN_ORDER_FINAL=$(REPAIRED_DEF) || failed="$$failed check-pin-order"; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_RELEASE=1.4.1 || failed="$$failed handoff-check-1.4.1"; \
+	if [ -n "$$failed" ]; then echo "signoff-own-repair: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own-repair: every own check passed"
+
+# The repaired floorplan must give the compact outline's committed feed points
+.PHONY: power-sources-check-repaired
+
+power-sources-check-repaired: repaired-floorplan
+	tail -n +$$(($(COMPACT_SOURCES_HEADER) + 1)) $(COMPACT_SOURCES) | cmp - $(REPAIRED_RESULTS)/power_sources.toml || \
+	  { echo "$@: $(COMPACT_SOURCES) is not the repaired floorplan's"; exit 1; }
+	@echo "$@: the committed feed points are the repaired floorplan's"
+
+# Release 1.4.1 alone
+signoff-repair: repaired
+	signoff run $(REPAIR_CFG) -j 4 --out $(BUILD)/signoff/repair_full
+	$(MAKE) signoff-own-repair
+
+signoff-front-repair: repair-sources
+	signoff run $(REPAIR_CFG) --only lock,design,bench --out $(BUILD)/signoff/repair_front
 
 # Release 1.4 alone
 signoff-compact: compact

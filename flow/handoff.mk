@@ -10,8 +10,8 @@
 # constraints, into its own folder. The newest is the default, and
 # HANDOFF_RELEASE names an older one to build and check its views as they
 # were handed off.
-HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1 1.3 1.3.1 1.4
-HANDOFF_RELEASE         := 1.4
+HANDOFF_RELEASES        := 1.0 1.1 1.2 1.2.1 1.3 1.3.1 1.4 1.4.1
+HANDOFF_RELEASE         := 1.4.1
 
 HANDOFF_SOURCE_1.0      := $(ECO_RESULTS)/6_final
 HANDOFF_RTL_1.0         := rtl/$(DESIGN_TOP).sv
@@ -82,6 +82,18 @@ HANDOFF_DIR_1.4           := build/handoff_1.4
 HANDOFF_PREVIOUS_1.4      := 1.3.1
 HANDOFF_BY_ORDER_1.4      := yes
 HANDOFF_FEED_POINTS_1.4   := signoff/power_sources_compact.toml
+
+# Release 1.4.1, the repaired RTL laid out by release 1.4's flow. Its ports
+# and pins are release 1.4's, checked by the same rules.
+HANDOFF_SOURCE_1.4.1        := $(REPAIRED_FINAL)/6_final
+HANDOFF_RTL_1.4.1           := $(REPAIR_SRC)/rtl/$(DESIGN_TOP).sv
+HANDOFF_CONFIG_1.4.1        := signoff/injection_arbiter_repair.toml
+HANDOFF_CONSTRAINTS_1.4.1   := constraints
+HANDOFF_PIN_ORDER_1.4.1     := $(REPAIRED_RESULTS)/pin_order.csv
+HANDOFF_DIR_1.4.1           := build/handoff_1.4.1
+HANDOFF_PREVIOUS_1.4.1      := 1.4
+HANDOFF_BY_ORDER_1.4.1      := yes
+HANDOFF_FEED_POINTS_1.4.1   := signoff/power_sources_compact.toml
 
 ifeq ($(filter $(HANDOFF_RELEASE),$(HANDOFF_RELEASES)),)
 $(error HANDOFF_RELEASE is $(HANDOFF_RELEASE), not one of $(HANDOFF_RELEASES))

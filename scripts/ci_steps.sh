@@ -65,15 +65,16 @@ finish_background() {
 # Sign-off of the lock, design description, bench, coverage and mutants
 step front signoff run signoff/injection_arbiter.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_front
 
-# ECO 1 and ECO 2: the patched design descriptions and benches, the spares'
-# level on ECO 1's sources and the compact outline on ECO 2's, against the
-# same lock. They run beside the flow steps below, because their benches
-# take minutes to build.
-make eco1-sources eco2-sources > build/ci/patch-sources.log 2>&1 || { cat build/ci/patch-sources.log; exit 1; }
+# ECO 1, ECO 2 and the repairs: the patched design descriptions and
+# benches, the spares' level on ECO 1's sources and the compact outline on
+# ECO 2's, against the same lock. They run beside the flow steps below,
+# because their benches take minutes to build.
+make eco1-sources eco2-sources repair-sources > build/ci/patch-sources.log 2>&1 || { cat build/ci/patch-sources.log; exit 1; }
 background eco1-front signoff run signoff/injection_arbiter_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1_front
 background spares-front signoff run signoff/injection_arbiter_spares.toml --only lock,design,bench --out build/signoff/ci_spares_front
 background eco2-front signoff run signoff/injection_arbiter_eco2.toml --only lock,design,bench --out build/signoff/ci_eco2_front
 background compact-front signoff run signoff/injection_arbiter_compact.toml --only lock,design,bench --out build/signoff/ci_compact_front
+background repair-front signoff run signoff/injection_arbiter_repair.toml --only lock,design,bench --out build/signoff/ci_repair_front
 
 # Stack script and the project's own checks on bad inputs
 step stack make check-stack
@@ -123,6 +124,16 @@ step compact-feed-points-fault make power-sources-check-compact-fault
 step compact-equivalence make compact-equivalence
 background compact-early signoff run signoff/injection_arbiter_compact.toml -j 4 \
   --early build/compact/flow/results/asap7_m7/injection_arbiter/base/3_3_place_gp.def --out build/signoff/compact_early_place
+
+# The repaired RTL (release 1.4.1) on the compact outline: synthesis, the
+# flow through global placement, equivalence and early sign-off
+step repair-synthesis make repaired-synth
+step repair-global-place make repaired-place-gp
+step repair-floorplan make repaired-check-floorplan-gp
+step repair-feed-points make power-sources-check-repaired
+step repair-equivalence make repaired-equivalence
+background repair-early signoff run signoff/injection_arbiter_repair.toml -j 4 \
+  --early build/repaired/flow/results/asap7_m7/injection_arbiter/base/3_3_place_gp.def --out build/signoff/repair_early_place
 
 finish_background
 

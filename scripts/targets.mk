@@ -110,7 +110,8 @@ CROSSING_LOG      = $(TARGETS_DIR)/clock_crossings_$(CROSSING_LEVEL)
 CROSSING_MARGIN   = $(shell awk '$$2 == "HOLD_SLACK_MARGIN" { print $$4 }' $(CROSSING_CONFIG))
 
 CROSSING_CHECKS := check-clock-crossings check-clock-crossings-eco1 check-clock-crossings-grade \
-                   check-clock-crossings-spares check-clock-crossings-eco2 check-clock-crossings-compact
+                   check-clock-crossings-spares check-clock-crossings-eco2 check-clock-crossings-compact \
+                   check-clock-crossings-repair
 
 .PHONY: $(CROSSING_CHECKS) check-clock-crossings-fault
 
@@ -130,6 +131,9 @@ check-clock-crossings-eco2:    CROSSING_RESULTS := $(ECO2_RESULTS)
 check-clock-crossings-compact: CROSSING_LEVEL   := injection_arbiter_compact
 check-clock-crossings-compact: CROSSING_RESULTS := $(COMPACT_FINAL)
 check-clock-crossings-compact: CROSSING_CONFIG  := flow/config_compact.mk
+check-clock-crossings-repair:  CROSSING_LEVEL   := injection_arbiter_repair
+check-clock-crossings-repair:  CROSSING_RESULTS := $(REPAIRED_FINAL)
+check-clock-crossings-repair:  CROSSING_CONFIG  := flow/config_compact.mk
 check-clock-crossings-fault:   CROSSING_LEVEL   := injection_arbiter
 check-clock-crossings-fault:   CROSSING_RESULTS := $(ECO_RESULTS)
 

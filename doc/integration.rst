@@ -194,7 +194,8 @@ the window of the release that it integrates.
 The worst paths between the two clocks of each release are listed below in
 ps, with the window that they leave. Each level's own checks measure them on
 its final layout (``make check-clock-crossings`` for release 1.0, and the
-targets ``-eco1``, ``-grade``, ``-spares``, ``-eco2`` and ``-compact``), and
+targets ``-eco1``, ``-grade``, ``-spares``, ``-eco2``, ``-compact`` and
+``-repair``), and
 fail when the layout does not hold the window given here. The 1 GHz grade is
 timed at its own periods.
 
@@ -208,6 +209,7 @@ Release    Setup at SS,    Setup at SS,    Hold at FF,     Hold at FF,     aclk 
 1.3        +231.1          +377.9          +36.7           +21.8           9             24
 1.3.1      +141.7          +378.2          +37.6           +21.8           9             25
 1.4        +192.4          +366.4          +38.3           +18.0           6             26
+1.4.1      +218.6          +365.4          +26.8           +29.1           17            14
 =========  ==============  ==============  ==============  ==============  ============  ============
 
 Release 1.2.1 is release 1.2's layout. In ``shift`` mode both clocks come
@@ -672,3 +674,36 @@ The window between the two clocks is new as well. The worst hold from
 must deliver ``aclk`` at most 6 ps after ``clk`` and at most 26 ps before it
 (section Clocks and resets). Release 1.4 was handed off with release 1.3.1's
 window of 9 ps and 24 ps, which its layout does not hold.
+
+Changes in release 1.4.1
+========================
+
+Release 1.4.1 is release 1.4's outline, flow and settings with the repaired
+RTL, laid out anew, and it replaces release 1.4 at the top. Its ports, pin
+positions, layers and order, outline, feed points and proposed feed grid are
+release 1.4's, and ``make handoff-check`` compares its views with release
+1.4's by the same rules. The cells, routing, timing views and clock trees
+are new, so the top must balance to release 1.4.1's views.
+
+The behaviour at the ports changes in three places, each as the interface
+specification now states it:
+
+* The AXI4-Lite slave answers two ``aclk`` cycles after the handshake, one
+  more than before, and takes nothing that was not transferred.
+* ``req_ready`` is low after the second ``clk`` edge after ``rst_n`` falls.
+* A path's local outstanding count holds every packet that the end-to-end
+  credits allow, so software no longer sees ``ACK_DISCARDS`` in normal
+  traffic.
+
+The window between the two clocks is 17 ps for ``aclk`` after ``clk`` and
+14 ps before it (section Clocks and resets). A top built for release 1.4's
+window of 26 ps early must tighten it.
+
+===========================  ==========================  ==========================
+Clock tree at SS             Release 1.4                 Release 1.4.1
+===========================  ==========================  ==========================
+``clk`` insertion delay      241.2 ps (192.6 to 267.9)   246.4 ps (207.8 to 260.6)
+``clk`` skew                 75.3 ps                     52.8 ps
+``aclk`` insertion delay     257.0 ps (255.3 to 258.7)   264.7 ps (262.6 to 268.1)
+===========================  ==========================  ==========================
+

@@ -14,10 +14,9 @@ at the ports and registers. The values here are the ones that the testbench
 checks. ``PATHS`` is 16 in the delivered block, and every per-path field
 below has ``PATHS`` entries.
 
-This edition describes release 1.1. Release 1.1 adds the registers
-``GRANTS`` and ``NONMIN_GRANTS`` (ECO 1) and changes nothing else that is seen
-at the ports or registers; the register table gives the release in which each
-register first appeared.
+This edition describes release 1.4.1. The register table gives the release
+in which each register first appeared, and the release notes list where
+earlier releases differ at the ports.
 
 Clocks and resets
 =================
@@ -44,11 +43,11 @@ clock, with the clocks running.
 Core reset
 ----------
 
-While ``rst_n`` is low, and for the initialization sweep after it, the core
-accepts nothing:
+From the second ``clk`` edge after ``rst_n`` falls until the initialization
+sweep ends, the core accepts nothing:
 
-* ``req_ready`` is low, and ``grant0_valid`` and ``grant1_valid`` are low
-  from the fourth ``clk`` edge after ``rst_n`` falls.
+* ``req_ready`` is low after the second ``clk`` edge after ``rst_n`` falls,
+  and ``grant0_valid`` and ``grant1_valid`` are low from the fourth.
 * Credit returns, acknowledges and feedback messages are ignored. They are
   not counted as discards.
 * ``s_axi_awready`` and ``s_axi_arready`` are low from the third ``aclk``
@@ -191,7 +190,8 @@ score of path p is::
 
 ``load`` is the remote load last written by feedback (zero after the sweep),
 and ``outstanding[p]`` is the local count of packets granted on path p and
-not yet acknowledged. The candidates are the paths whose bit is set in
+not yet acknowledged. The local count covers every packet that the
+end-to-end credits allow in flight. The candidates are the paths whose bit is set in
 ``ORDERED_MASK`` for ordered requests and in ``UNORDERED_MASK`` for the rest.
 The path with the least score among the candidates is chosen. Among equal
 scores the choice is pseudo-random, and over many requests every tied path is

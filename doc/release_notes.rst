@@ -4,6 +4,40 @@ Injection arbiter: release notes
 
 .. sectnum::
 
+Release 1.4.1
+=============
+
+Release 1.4.1 of ``injection_arbiter`` is release 1.4's outline, flow and
+settings with three defects of every earlier release mended in the RTL, and
+it replaces release 1.4 as the hand-off database. The ports, pins, edges and
+order, register map, clocks, modes and budgets are release 1.4's, and the
+layout is new. What changes at the ports is listed below.
+
+* A path's local outstanding count no longer stops at 255, so paths are no
+  longer chosen on wrong counts and legal traffic no longer raises
+  ``ACK_DISCARDS``.
+* The AXI4-Lite slave ignores what lies on the bus when no handshake takes
+  place, such as during an AXI reset, and answers two ``aclk`` cycles after
+  the handshake, one more than before.
+* ``req_ready`` is low after the second ``clk`` edge after ``rst_n`` falls,
+  one edge earlier than before, so no request is taken at the edge after it.
+* The top must deliver ``aclk`` at most 17 ps after ``clk`` and at most
+  14 ps before it.
+
+Its figures come from run 24. The sign-off command passed 29 checks on
+``injection_arbiter_repair`` and failed only its record check, which needs
+the level's first row in ``runs/signoff.csv``. Every own check passed.
+
+========================================  ======================  ======================
+Figure                                    Release 1.4 (run 23)    Release 1.4.1 (run 24)
+========================================  ======================  ======================
+Setup at SS, hold at FF                   +44.4 ps, +15.0 ps      +45.0 ps, +14.9 ps
+Static IR drop, VDD and VSS               2.27%, 2.58%            2.32%, 2.63%
+Throughput, lowest of seeds 1, 3, 13      1.908, fails            1.911
+Spare cells                               456                     475
+Skew window, aclk after and before clk    6 ps, 26 ps             17 ps, 14 ps
+========================================  ======================  ======================
+
 Release 1.4
 ===========
 
@@ -300,7 +334,7 @@ Target                                    Limit               Run 11
 ========================================  ==================  ======================
 Setup, both modes, SS, 850 MHz            met                 +43.9 ps (estimate)
 Hold, both modes, every corner            met                 +14.1 ps at FF
-Throughput, 8 sources backlogged          at least 1.9        1.913 grants per cycle
+Throughput, 8 sources backlogged          at least 1.9        miss: outstanding count defect
 Request to grant without contention       at most 10 cycles   9 cycles
 Static IR drop per rail at SS (estimate)  at most 3%          2.25% VDD, 2.56% VSS
 Power at the workload, SS (estimate)      none                60.8 mW
@@ -345,7 +379,8 @@ The integration notes give each requirement once. In short:
   with ``aclk`` within its release's window ("Injection arbiter: integration
   notes", section Clocks and resets): 9 ps after ``clk`` and 24 ps before it
   for releases 1.0, 1.1 and 1.3, 12 ps and 17 ps for the 1 GHz grade, 9 ps
-  and 25 ps for release 1.3.1, and 6 ps and 26 ps for release 1.4
+  and 25 ps for release 1.3.1, 6 ps and 26 ps for release 1.4, and 17 ps and
+  14 ps for release 1.4.1
 - hold ``E2E_LIMIT`` at zero after a core reset until the fabric's longest
   packet and acknowledge lifetime has passed, and reset the link layer with
   the core

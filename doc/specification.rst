@@ -64,7 +64,7 @@ gates and reset synchronizers are used only through the wrappers
      - four memories
    * - ``path_outstanding``
      - Local outstanding count of each path and its score term
-     - 16 counters of 8 bits
+     - 16 counters of 17 bits
    * - ``vc_credit_manager``
      - Dedicated pools of 32 VCs and one shared pool, two credit returns per
        cycle, credit flags
@@ -226,8 +226,8 @@ measured 1.884 grants per cycle with that rule, because an acknowledge every
 cycle keeps the queue near three entries, and the pipeline model found that
 under incast the one acknowledge that frees a credit can wait for ever while
 failing entries re-pick its bank in every cycle (the design review, rows R13
-and R15). The age limit of 3 cycles cures both: the workload run reaches
-1.913 with the current arbiter, and the model's incast run and the bench's
+and R15). The age limit of 3 cycles cures both: the workload run meets the
+target (section `Throughput`_), and the model's incast run and the bench's
 ``+test=incast`` pass.
 
 Model checking
@@ -317,9 +317,13 @@ inside the setup window. In the running domain it would then be captured as
 a half-written configuration or a corrupt handshake (the design review, row
 R18). The two stages have no clear of their own, so the reset of each
 domain is a register output timed like any other path, and it reaches the
-other domain only through the registers that it resets. The two stages are
-left out of the scan chains, because in ``test_mode`` their output is
-held off.
+other domain only through the registers that it resets. The core's
+synchronizer has a third stage beside its first, which samples ``rst_n`` at
+the same edge and clears ``req_ready`` at the edge at which the core reset
+takes effect, one edge before the reset itself reaches the port register.
+Its output has a whole ``clk`` period to resolve, and sign-off takes this
+crossing on its stated reason. The stages are left out of the scan chains,
+because in ``test_mode`` their outputs are held off.
 No port accepts a transfer while the logic behind it is in reset, and the
 interface specification, section Clocks and resets, gives what is seen at the
 ports.
@@ -339,10 +343,11 @@ reach the block after it, because the block no longer counts that grant. The
 link layer must therefore be reset with the core. Acknowledges already in the
 fabric are not recalled by that reset, so ``E2E_LIMIT`` resets to zero and
 software keeps it there until they have all arrived (the integration notes,
-and the design review, rows R14 and R20). The counters saturate at zero and
-at their limits and count what they discard. A fault of this kind is then
-seen in the status registers instead of wrapping a count (the design review,
-row R4).
+and the design review, rows R14 and R20). Each count is wide enough for every
+value that legal traffic reaches: a path's local count holds the 130,560
+packets that the end-to-end credits of 512 destinations allow. The counts
+stop at zero and count what they discard, so a fault of this kind is seen in
+the status registers instead of wrapping a count (the design review, row R4).
 
 Scan
 ====
@@ -652,8 +657,11 @@ margin of 0.1 grants per cycle above the goal. A bank is therefore held only
 when an acknowledge has waited 3 cycles or three stay waiting, and only
 where the lanes could cover it (the design review, rows R7 and R15). The
 workload run (``+test=workload``) keeps eight sources backlogged to random
-destinations and measured 1.913 grants per cycle in run 04 and again in run 11, against at
-least 1.9.
+destinations. It measures each of the seeds 1, 3 and 13 over 50,000 cycles
+after 1,000 cycles of warm-up, with every check of the reference model on for
+the whole run, and fails if the lowest figure is under 1.9. Sign-off's goal
+reads the lowest seed's figure, 1.911 grants per cycle in run 24 (1.912,
+1.911 and 1.914), against at least 1.9.
 
 Targets
 -------

@@ -41,6 +41,7 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 21   compact trial, routing  43,533  +10   0    n/a    22 gr     n/a  13,443 core  `Run 21`_
 22   compact, sign-off open  44,269  +44   0    +15.0  22 gr     0    13,443 core  `Run 22`_
 23   release 1.4, open       44,269  +44   0    +15.0  22 gr     0    13,443 core  `Run 23`_
+24   release 1.4.1, record   45,036  +45   0    +14.9  36 gr     0    13,443 core  `Run 24`_
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the
@@ -65,9 +66,10 @@ and run 15's row gives its committed trial. Runs 19 and 20 are release
 1.3, with 589 spares, and release 1.3.1, ECO 2 on it in metal alone; their
 cells are counted without fill and taps, the spares and the tie cells
 included, and their stages route only the nets they touch. Runs 21 to 23
-are the compact outline (release 1.4): run 21's WNS is the placed figure
-and its cells the placed count with taps, and runs 22 and 23 count their cells
-without fill and taps, the 456 spares and their tie cells included. Their
+are the compact outline (release 1.4), and run 24 the same outline with the
+repaired RTL (release 1.4.1). Run 21's WNS is the placed figure and its
+cells the placed count with taps, and runs 22 to 24 count their cells
+without fill and taps, their spares and tie cells included. Their
 overflow is the global router's final figure, as for release 1.1's build.
 
 .. _Run 01: run01_trial_placement.rst
@@ -93,3 +95,4 @@ overflow is the global router's final figure, as for release 1.1's build.
 .. _Run 21: run21_compact_trial.rst
 .. _Run 22: run22_compact_signoff.rst
 .. _Run 23: run23_release_1_4.rst
+.. _Run 24: run24_release_1_4_1.rst

@@ -39,9 +39,9 @@ done
 # Test, and the check on which it must fail
 cases=(
   "outstanding_count|ACK_DISCARDS reads [0-9]+, expected 0|took path [0-9]+.*path [0-9]+"
-  "axi_reset_abort|VC_CREDIT\[[0-9]+\] reads [0-9a-f]+ after the AXI reset"
-  "reset_ready|req_ready is [0-9a-f]+ after the second clk edge|transferred at clk edge 3"
-  "workload|ACK_DISCARDS|path|req_ready is [0-9a-f]+ after"
+  "axi_reset_abort|read of 0x1[0-7][0-9a-f] gave [0-9a-f]+ resp 0, expected 00000802|VC_CREDIT\[[0-9]+\] reads [0-9a-f]+ after the AXI reset"
+  "reset_ready|req_ready is [0-9a-f]+ after (the second )?clk edge (2 )?after rst_n fell|transferred at clk edge 3"
+  "workload|counter at 0x208 reads [1-9][0-9]*|ACK_DISCARDS reads [1-9]|path rule"
 )
 
 # One build, one run per test

@@ -63,7 +63,7 @@ for entry in "${cases[@]}"; do
     failed=1
     continue
   fi
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+  if ! grep -q '^BENCH FAIL' "$log" && grep -q '^BENCH PASS$' "$log"; then
     echo "repair-bench-before: $test_name passed on the RTL before the repairs"
     failed=1
     continue

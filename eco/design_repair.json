@@ -56,7 +56,7 @@
       "+test=latency",
       "+test=ordered_gaps,two_source_gaps",
       "+test=credit_exhaustion,pool_resize,vc_fairness",
-      "+test=e2e_limit,incast,ack_bank_take,ack_stream,ack_forwarding,outstanding_count",
+      "+test=e2e_limit,incast,ack_bank_take,ack_stream,ack_forwarding,outstanding_count,outstanding_range",
       "+test=resets,reset_edges,reset_ready,axi_reset_abort,late_ack,counter_resets,freeze_resets",
       "+test=feedback_burst",
       "+test=registers,counter_clear,counter_control,freeze_counters,freeze_edges,freeze_clear",

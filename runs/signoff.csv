@@ -84,6 +84,23 @@ injection_arbiter_eco2,setup_slack_ns,0.043959
 injection_arbiter_eco2,synth_cells,38183
 injection_arbiter_eco2,timed_endpoints,33520
 injection_arbiter_eco2,wire_length_um,308513
+injection_arbiter_repair,bench_grants_per_cycle,1.911
+injection_arbiter_repair,bench_request_to_grant_cycles,9
+injection_arbiter_repair,bench_steady_end_ns,4186.6
+injection_arbiter_repair,bench_steady_start_ns,1364.2
+injection_arbiter_repair,cell_area_um2,6685.91
+injection_arbiter_repair,core_area_um2,16522.3
+injection_arbiter_repair,die_area_um2,17098.5
+injection_arbiter_repair,excepted_endpoints,12
+injection_arbiter_repair,exceptions,8
+injection_arbiter_repair,hold_slack_ns,0.014885
+injection_arbiter_repair,max_delays_ns,1.176
+injection_arbiter_repair,period_ns,1.176
+injection_arbiter_repair,power_mw,62.6915
+injection_arbiter_repair,setup_slack_ns,0.045041
+injection_arbiter_repair,synth_cells,39660
+injection_arbiter_repair,timed_endpoints,34108
+injection_arbiter_repair,wire_length_um,291724
 injection_arbiter_spares,bench_grants_per_cycle,1.913
 injection_arbiter_spares,bench_request_to_grant_cycles,9
 injection_arbiter_spares,bench_steady_end_ns,3361

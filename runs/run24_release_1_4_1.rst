@@ -63,9 +63,9 @@ after 1,000 of warm-up, with every check of the reference model on, and the
 goal reads the lowest. On the repaired RTL the seeds give 1.912, 1.911 and
 1.914 grants per cycle, and the netlist runs print the same figures. On
 ECO 2's RTL they give 1.909, 1.908 and 1.910, and the run fails on the
-discard count. The bench's twelve runs took 37.9 s on a quiet machine and
-up to 47 s under load, over the 40 s that sign-off advises; the workload
-alone takes 17 s for 156,653 cycles.
+discard count. The bench's twelve runs took 42.5 s together with the test
+below, over the 40 s that sign-off advises; the workload alone takes 17.7 s
+for 156,653 cycles.
 
 Layout
 ======
@@ -99,17 +99,36 @@ router finishes with no violation.
 Sign-off
 ========
 
-``signoff run signoff/injection_arbiter_repair.toml`` passed 29 checks.
-Its one failure was the record check, which needs the level's first row in
-``runs/signoff.csv``::
+The first full run of ``signoff run signoff/injection_arbiter_repair.toml``
+passed 29 checks and failed only the record check, which needs the level's
+first row in ``runs/signoff.csv``. Its mutants check caught 26 of 30 over
+all modules and 19 of 20 in control logic. Survivors 11, 15 and 100 are
+those of earlier releases. Survivors 17 and 18 lay in the new count logic:
+a decrement mask bit of path 1, and the saturated value of path 9, which no
+legal traffic reaches (a count past 131,071 needs acknowledges that name
+another path than the grant).
 
-    PASS  crossings    5 of 5 items passed
+A straight rise of one path's count to 65,550 and fall to zero did not catch
+survivor 17, because its errors at the multiples of 16,384 cancel in pairs.
+The test ``outstanding_range`` therefore dips the count below 65,536 and
+raises it again before the fall, and probes the path choice on the way. It
+fails on survivor 17 and on an increment mask mutant, and passes on the
+repaired RTL. Run 5 grows from about 13,200 to 51,000 cycles, and the
+twelve runs took 42.5 s together.
+
+The final run, with the new test and ``--record``, wrote the level's row::
+
+    PASS  crossings    5 of 5 items passed, 379 s
             note: listed with a reason, and not verified: other/rst_n, other/rst_n#2
-    PASS  frozen       2 of 2 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  gatesim      24 of 24 items passed
-    ERROR record       0 of 1 items passed
-            error run: runs/signoff.csv has no row for injection_arbiter_repair
+    PASS  frozen       2 of 2 items passed, 302 s
+    PASS  bench        16 of 16 items passed, 1180 s
+    PASS  gatesim      24 of 24 items passed, 1902 s
+    PASS  mutants      2 of 2 items passed, 2079 s
+    PASS  ir           2 of 2 items passed, 2182 s
+    SIGNOFF PASS injection_arbiter_repair: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutants check caught 27 of 30 (90%) and 19 of 20, and survivor 18 is
+left. Coverage reached 99.0% of lines and 98.4% of branches.
 
 A first layout in which the early reset came from the synchronizer's first
 stage failed the crossings check: "stage 1 of 2 (u_core_reset.first_stage)
@@ -118,13 +137,6 @@ u_core_reset.second_stage, u_request_intake.req_ready[0] ... and 14 more".
 The early stage now samples ``rst_n`` beside the first stage, and its
 crossing is listed as scheme other with its reason, which sign-off prints
 as not verified. The ``reset_ready`` test checks the edge that it gives.
-
-The mutants check caught 26 of 30 over all modules and 19 of 20 in control
-logic. Survivors 11, 15 and 100 are those of earlier releases. Survivors 17
-and 18 lie in the new count logic: a decrement mask bit of path 1, which
-only a count past 32,768 shows, and the saturated value of path 9, which
-no legal traffic reaches (a count past 131,071 needs acknowledges that
-name another path than the grant).
 
 Clock windows
 =============

@@ -41,7 +41,7 @@ Run  Stage reached           Cells   WNS   TNS  Hold   Overflow  DRC  Area (um2)
 21   compact trial, routing  43,533  +10   0    n/a    22 gr     n/a  13,443 core  `Run 21`_
 22   compact, sign-off open  44,269  +44   0    +15.0  22 gr     0    13,443 core  `Run 22`_
 23   release 1.4, open       44,269  +44   0    +15.0  22 gr     0    13,443 core  `Run 23`_
-24   release 1.4.1, record   45,036  +45   0    +14.9  36 gr     0    13,443 core  `Run 24`_
+24   release 1.4.1, pass     45,036  +45   0    +14.9  36 gr     0    13,443 core  `Run 24`_
 ===  ======================  ======  ====  ===  =====  ========  ===  ===========  =========
 
 Cells is the placed instance count, with taps and tie cells (run 01 with the

@@ -138,6 +138,25 @@ The early stage now samples ``rst_n`` beside the first stage, and its
 crossing is listed as scheme other with its reason, which sign-off prints
 as not verified. The ``reset_ready`` test checks the edge that it gives.
 
+Own checks
+==========
+
+Every own check of the level passed (``make signoff-own-repair``): the scan
+shift through 7,925 flops in 12 chains of 660 or 661, scan coverage, the
+floorplan check's 22 items with the level's band, the targets, the GDS
+layers, the clock trees, the spares (475 in 25 clusters, 27.6 um at worst
+between centres), the clock crossings, the four-state check, the repairs'
+tests on ECO 2's RTL, the repaired floorplan's feed points, the pin order
+against release 1.4 and the hand-off views, whose check passed 35 items and
+the comparison with release 1.4 8::
+
+    repair-bench-before: every test of a repair failed on the RTL before the repairs
+    PASS  pin order: 747 ports by edge, layer and order as in 1.4: 448 on west (M4), 186 on south (M5), 82 on notch_x (M4), 31 on notch_y (M5)
+    signoff-own-repair: every own check passed
+
+The own-check lists of the six earlier levels, each now with its clock
+crossing check, passed on their rebuilt layouts.
+
 Clock windows
 =============
 

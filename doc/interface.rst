@@ -115,11 +115,13 @@ Request word
 
 A transfer happens on a rising ``clk`` edge at which ``req_valid[i]`` and
 ``req_ready[i]`` are both high. ``req_ready`` is registered. Source i holds
-at most four requests, the one in its port register included. ``req_ready[i]``
-is high after an edge only if the source would hold at most three requests,
-counting the request in the port register, one more if ``req_ready[i]`` was
-high at that edge, and no grant of that edge. With three requests held and
-none presented, ``req_ready[i]`` is therefore high in every other cycle.
+a request from the edge that transfers it until the edge that puts its grant
+on the pins, and holds at most four. While the core is ready,
+``req_ready[i]`` is high after an edge exactly when the source holds at most
+three requests after that edge, counting one more when ``req_ready[i]`` was
+high at that edge and no request was transferred at it. With three requests
+held and none presented, ``req_ready[i]`` is therefore high in every other
+cycle.
 
 =======  =====  ==============================================
 Bits     Field  Meaning
@@ -234,8 +236,9 @@ shared pool has one free and v holds fewer than its threshold. With neither,
 requests on v wait. A credit return acts two ``clk`` edges after the edge
 that samples it, after every grant that is on the pins by then has taken its
 credit. Each grant is judged on the credits in use at the start of its grant
-stage, the cycle before the grant is on the pins, so a return sampled at edge
-R serves a grant on the pins after edge R + 4 at the earliest. The free credits of a pool are its size less its credits
+stage, the cycle that ends one edge before the edge that puts the grant on the
+pins, so a return sampled at edge R serves a grant on the pins after edge
+R + 4 at the earliest. The free credits of a pool are its size less its credits
 in use, in every cycle, so a size written during traffic changes the free
 credits by the new size less the old one. For example, a dedicated pool of 8
 with 6 credits in use that is written to 10 has 4 free credits, and written

@@ -70,7 +70,7 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core_reset.early.early_stage"]
 modes  = ["func"]
-reason = "the early stage of the core reset clears req_ready and stops configuration accesses one edge before the synchronized reset, so that no port takes a transfer at the edge at which the reset takes effect; its output has a whole clk period to resolve before those registers take it"
+reason = "the early stage of the core reset clears the req_ready registers alone, one edge before the synchronized reset takes effect, so that no port takes a transfer at the edge at which the reset takes effect; its output has a whole clk period to resolve before the req_ready registers take it"
 
 [[crossing]]
 scheme = "reset"
